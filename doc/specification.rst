@@ -824,9 +824,15 @@ others. The scan flop has only an inverted output, so the chains invert.
 
 The core is a 3:2 rectangle, wider than tall, at 52% starting utilization.
 Utilization counts the synthesized cells after scan replacement and the
-macros, and leaves out padding. The floorplan script derives the outline
-from the netlist, as below, first from the planning figures and then from
-the first synthesis. The outline joins the limits at RTL freeze.
+macros, and leaves out padding. The outline was derived as below, first
+from the planning figures and then from the first synthesis, and was frozen
+at RTL freeze. From then on the floorplan script takes the core and die as
+the fixed numbers of the last column, because the outline is the block's
+contract with chip integration, and a later netlist change (an ECO, a
+synthesis setting, hold repair) must move neither the die, the pins nor the
+grid. The die area of 36,280 um2 is held to at most 36,300 um2 by the
+limits, and the utilization script reports the starting figure against 52%
+on every run.
 
 .. table:: Outline
 
@@ -841,7 +847,7 @@ the first synthesis. The outline joins the limits at RTL freeze.
    Die, core + 2 x margin      .                            233.28 x 155.52 um
    ==========================  ===========================  ===========================
 
-The script rounds the core to whole pairs of rows (0.54 um) in height and to
+The core was rounded to whole pairs of rows (0.54 um) in height and to
 steps of 0.81 um in width. The die leaves a margin of two rows (0.54 um)
 above and below the core and 15 sites (0.81 um) on either side, so that it
 is 3:2 as well, and the power grid, which ends at the core edge, stays about

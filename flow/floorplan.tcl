@@ -13,9 +13,20 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline
 # -----------------------------------------------------------------------------
 
+# The outline is frozen at RTL freeze and handed to chip integration, so
+# later netlist changes move neither the die nor the pins nor the grid. Its
+# derivation (3:2 at 52% starting utilization) is in the specification.
+set core_width  231.66
+set core_height 154.44
+set core_left   0.81
+set core_bottom 0.54
+set core_right  [expr {$core_left + $core_width}]
+set core_top    [expr {$core_bottom + $core_height}]
+set die_width   233.28
+set die_height  155.52
+
 # Cell area counts every flop as its scan twin, which replaces it after this
 # stage. Padding is left out of the figure.
-set utilization 0.52
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,27 +41,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-
-# A 3:2 core on whole site pairs: height in steps of two rows (0.54 um),
-# width in steps of 15 sites (0.81 um).
-set row_pair   0.54
-set width_step 0.81
-set core_area  [expr {($cell_area + $macro_area) / $utilization}]
-set steps      [expr {int(ceil(sqrt($core_area / ($row_pair * $width_step))))}]
-set core_height [expr {$steps * $row_pair}]
-set core_width  [expr {$steps * $width_step}]
-
-# A margin of two rows (0.54 um) and 15 sites (0.81 um) keeps die and core
-# both 3:2, and the grid, which ends at the core edge, clear of the M5 edge
-# pins. An even row count keeps rows and rails in step with the die origin.
-set core_left   $width_step
-set core_bottom $row_pair
-set core_right  [expr {$core_left + $core_width}]
-set core_top    [expr {$core_bottom + $core_height}]
-set die_width   [expr {$core_right + $width_step}]
-set die_height  [expr {$core_top + $row_pair}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-          $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, %.2f%% of the core %.2f x %.2f um, die %.2f x %.2f um" \
+          $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+          $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top] -site asap7sc7p5t
