@@ -1,14 +1,15 @@
 #!/bin/sh
 # =============================================================================
-# eqcheck.sh : eqcheck of the placed netlist against the RTL, scan held off
+# eqcheck.sh : eqcheck of a layout netlist against the RTL, scan held off
 # =============================================================================
 
 # eqcheck refuses inputs in its working folder and paths through links, so it
 # runs in the real folder with its inputs one folder below.
 set -eu
 flow_dir=$1
+stage=${2:-5_place}
 kit=$FLOW_HOME/platforms/asap7/lib/NLDM
-work=$(realpath -m "$flow_dir")/eqcheck
+work=$(realpath -m "$FLOW_RESULTS/..")/eqcheck_$stage
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -24,9 +25,9 @@ files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["
 gatesyn ref --top cfu -G TRACKER_DEPTH=${TRACKER_DEPTH:-32} $lib_flags --remove-port scan_out \
     -o "$work/in/ref.v" $files > "$work/ref.log" 2>&1
 
-# Placed netlist with scan_out turned into an inner wire.
-laypnr -threads "${THREADS:-8}" -no_splash -exit flow/write_netlist.tcl > "$work/write.log" 2>&1
-python3 - "$FLOW_RESULTS/5_place.v" "$work/in/net.v" <<'PYTHON'
+# The stage's netlist with scan_out turned into an inner wire.
+NETLIST_STAGE=$stage laypnr -threads "${THREADS:-8}" -no_splash -exit flow/write_netlist.tcl > "$work/write.log" 2>&1
+python3 - "$FLOW_RESULTS/$stage.v" "$work/in/net.v" <<'PYTHON'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r'(module\s+cfu\s*\()([^;]*)\);', lambda m: m.group(1) + re.sub(r',\s*scan_out\b|\bscan_out\s*,', '', m.group(2)) + ');', text, count=1)
