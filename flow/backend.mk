@@ -17,7 +17,7 @@ OPENROAD_PY     := openroad -python -no_splash -exit
 SIGNOFF_JOBS    ?= 4
 
 .PHONY: cts route eco finish gds views layout-checks rule-report clock-report vt-mix utilization \
-        test-layout-checks signoff picture
+        hold-report eqcheck-final test-layout-checks signoff picture
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -32,7 +32,7 @@ endef
 $(BACKEND_STAMPS)/5_place.sha: $(FLOW_RESULTS)/5_place.odb FORCE
 	$(call backend_stamp,$(FLOW_RESULTS)/5_place.odb)
 $(BACKEND_STAMPS)/6_cts.sha: $(BACKEND_RESULTS)/5_place.odb FORCE
-	$(call backend_stamp,$(BACKEND_RESULTS)/5_place.odb flow/cts.tcl $(BACKEND_COMMON))
+	$(call backend_stamp,$(BACKEND_RESULTS)/5_place.odb flow/cts.tcl flow/scan_stitch.tcl $(BACKEND_COMMON))
 $(BACKEND_STAMPS)/7_route.sha: $(BACKEND_RESULTS)/6_cts.odb FORCE
 	$(call backend_stamp,$(BACKEND_RESULTS)/6_cts.odb flow/route.tcl $(BACKEND_COMMON))
 $(BACKEND_STAMPS)/8_eco.sha: $(BACKEND_RESULTS)/7_route.odb FORCE
@@ -110,7 +110,7 @@ define own_check
 	    tail -1 $(BACKEND_REPORTS)/$(1).txt; exit $$status
 endef
 
-layout-checks: rule-report clock-report vt-mix utilization
+layout-checks: rule-report clock-report vt-mix utilization hold-report
 
 rule-report: $(FINAL_DEF)
 	$(call own_check,rule_report,$(OPENROAD_PY) scripts/rule_report.py $(FINAL_DEF))
@@ -124,6 +124,19 @@ vt-mix: $(FINAL_DEF)
 
 utilization: $(FINAL_DEF)
 	$(call own_check,utilization,$(OPENROAD_PY) scripts/utilization.py $(BACKEND_RESULTS)/3_scan.def $(FINAL_DEF))
+
+# Hold buffers by the class of endpoint that they delay, at the tree and at
+# the end.
+hold-report: $(FINAL_DEF)
+	@mkdir -p $(BACKEND_REPORTS)
+	HOLD_DB=$(BACKEND_RESULTS)/6_cts.odb $(LAYOUT) scripts/hold_buffers.tcl > $(BACKEND_REPORTS)/hold_buffers_cts.txt 2>&1
+	HOLD_DB=$(BACKEND_RESULTS)/final.odb $(LAYOUT) scripts/hold_buffers.tcl > $(BACKEND_REPORTS)/hold_buffers.txt 2>&1
+	grep -A10 '^hold buffers' $(BACKEND_REPORTS)/hold_buffers.txt
+
+# The final netlist, with its chains stitched again after the tree, against
+# the RTL with scan held off.
+eqcheck-final: $(FINAL_DEF)
+	FLOW_RESULTS=$(BACKEND_RESULTS) THREADS=$(THREADS) tools/eqcheck.sh $(FLOW_DIR) final
 
 # Every own check must fail on its spoiled layout in tests/cases.
 test-layout-checks: $(FINAL_DEF)
@@ -140,6 +153,7 @@ signoff: $(FINAL_GDS) $(FINAL_DEF)
 	status=0; \
 	signoff run signoff/cfu.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
+	$(MAKE) --no-print-directory eqcheck-final || status=1; \
 	$(MAKE) --no-print-directory scan-sim scan-rules xsim DFT_DIR=$(BACKEND_DIR)/dft DFT_SOURCE=$(BACKEND_RESULTS)/final.odb || status=1; \
 	exit $$status
 

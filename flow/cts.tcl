@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/rules.tcl
 source flow/clock_nets.tcl
+source flow/scan_stitch.tcl
 source $::env(FLOW_HOOKS)
 load_stage 5_place
 read_flow_constraints
@@ -178,6 +179,16 @@ foreach inst [$block getInsts] {
     puts [format "cts: %-26s %4d feeding registers, lead %5.1f/%5.1f ps at ss/ff, was %5.1f/%5.1f" \
               $name [llength $feeding] {*}$leads {*}$before]
 }
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# Chains are cut again from the built tree, so that neighbours share their
+# leaf buffer wherever they can, and hold repair is needed only where a
+# chain passes from one leaf to the next.
+restitch_scan_chains
+global_connect
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -1,7 +1,8 @@
 # =============================================================================
-# write_netlist.tcl : the placed netlist for the equivalence check
+# write_netlist.tcl : a stage's netlist for the equivalence check
 # =============================================================================
 
 source flow/common.tcl
-load_stage 5_place
-write_verilog $results/5_place.v
+set stage $::env(NETLIST_STAGE)
+load_stage $stage
+write_verilog $results/$stage.v
