@@ -37,7 +37,7 @@ signoff_step() {
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 export QT_QPA_PLATFORM=offscreen
 
-step bench        signoff_step --only lock,design,bench,mutants --out build/ci/signoff-bench
+step bench        signoff_step --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench
 step place        make synth place
 step floorplan    make check-floorplan
 step check_cases  make test-checks
