@@ -60,9 +60,12 @@ are those of the testbench unless stated otherwise.
        7.55 limit.
      - High
      - Fetch holds one formed burst, so the turnaround from the last R beat
-       to the next AR on the entry is at most 6 cycles (section 6.1).
-     - Workload run: ``cycles_per_command`` 7.5397 (limit 7.55),
-       ``reissue_gap_cycles`` 4.
+       to the next AR on the entry is 4 cycles when the entry's last command
+       takes the bypass, and longer when parse is behind and the last
+       commands are read from staging (section 6.1).
+     - Workload run, seed 1: ``cycles_per_command`` 7.5385 (limit 7.55),
+       ``reissue_gap_cycles`` 10, from one of 240 entry reuses, the others
+       taking 4.
    * - O4
      - A newcomer inserted after ``cur`` and made ``next`` jumps the round, so
        one deep queue starves while depth-one queues keep arriving. Keeping
@@ -82,7 +85,8 @@ are those of the testbench unless stated otherwise.
      - Staged reads win and ``axi_rready`` is low in those cycles (section
        4.2).
      - Random runs, test staging_burst_phase: 32 bursts returned
-       newest first, drained at no more than 2 cycles a command plus 24.
+       newest first, drained at no more than 2 cycles a command, one more
+       for each further sub-request, plus 24.
    * - L1
      - A command holding tag 5 waits in the FTL across a core reset. Tag 5 is
        given to a new command, and the FTL runs the old command with the new

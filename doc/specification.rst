@@ -481,9 +481,13 @@ has waited one cycle.
 With 32 tracker entries of four commands, 128 commands are in flight. The
 testbench host answers an AR handshake with the last R beat of the burst
 960 cycles later. A tracker entry's loop is that round trip plus the unit's
-turnaround from the last R beat to the next AR handshake on the entry, which
-is at most 6 cycles (release within 4, AR within 2, with one burst held in
-fetch). The sustained rate follows from the loop.
+turnaround from the last R beat to the next AR handshake on the entry. When
+the entry's last command takes the bypass, the turnaround is 4 cycles. The
+beat with RLAST passes the port register and completes the command in the
+command register, the entry is found done and released in the next two
+cycles, and fetch, which holds one formed burst, takes the entry in the
+release cycle and presents AR in the cycle after. The sustained rate follows
+from the loop.
 
 .. table:: Throughput derivation
 
@@ -491,21 +495,38 @@ fetch). The sustained rate follows from the loop.
    Item                                Value
    ==================================  ==========================================
    Commands in flight                  32 x 4 = 128
-   Loop of one entry                   960 + 6 = 966 cycles
-   Cycles per command                  966 / 128 = 7.55 (limit 7.55)
+   Loop of one entry, bypass           960 + 4 = 964 cycles
+   Cycles per command, bypass          964 / 128 = 7.53 (limit 7.55)
+   Mean turnaround within the limit    7.55 x 128 - 960 = 6.4 cycles
    Commands per second at 800 MHz      800 M / 7.55 = 106 million
    Zero-turnaround bound               960 / 128 = 7.50, 107 million per second
    Loop with a 3-cycle turnaround      963 / 128 = 7.52
    ==================================  ==========================================
 
-The 7.50 bound needs zero turnaround, which registered ports cannot give, so
-the limit is 7.55 with 6 cycles allowed for the turnaround. The workload run
-prints ``FIGURE cycles_per_command`` and ``FIGURE reissue_gap_cycles``, the
-longest turnaround seen. On the RTL, in the bench check of a partial
-sign-off run, it measured 7.5397 cycles per command with a turnaround of 4
-cycles, which agrees with (960 + 4) / 128 = 7.53 and the time to fill the
-tracker. ``TRACKER_DEPTH`` may be set from 16 to 32 after the
-first synthesis, but only 32 meets this rate.
+An entry is released only when its last command is in the command register
+toward parse (section 4.1), so the turnaround grows while parse is behind the
+R channel. Parse takes the next command only when the checked one has moved
+on to split. Split needs one cycle for each sub-request and an idle cycle
+between commands, and the context write that loads it waits while a context
+read has the port (section 5). A command whose second beat finds the command
+register still full is read from staging, which takes three cycles and holds
+``axi_rready`` low in the first two. The turnaround is 8 cycles when the
+entry's last command is read from staging. It is 10 cycles when the command
+before it is read from staging as well and that read holds the beat with
+RLAST in the port register for two cycles. A longer stall of parse delays the
+release by as much.
+
+The 7.50 bound needs zero turnaround, which registered ports cannot give, and
+the limit of 7.55 leaves a mean turnaround of 6.4 cycles. The workload run
+prints ``FIGURE cycles_per_command`` and ``FIGURE reissue_gap_cycles``,
+the longest turnaround in its measurement window. On the RTL (bench
+workload, seed 1) it measured 7.5385 cycles per command, which agrees with
+(960 + 4) / 128 = 7.53 and the time to fill the tracker. Of the 240 entry
+reuses in the window, 239 took 4 cycles and one took 10, so
+``reissue_gap_cycles`` is 10. In that reuse, commands of two sub-requests and
+a context read held parse, and the entry's last two commands were read from
+staging. ``TRACKER_DEPTH`` may be set from 16 to 32 after the first
+synthesis, but only 32 meets this rate.
 
 6.2 Idle latency
 ----------------
@@ -808,8 +829,17 @@ The block has two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are
 0, and in ``shift`` both are 1 with both clocks at 10 ns. The flow's
 constraints leave ``scan_en`` and ``scan_mode`` free so that both modes are
 timed and repaired, and the sign-off modes hold them by case analysis. Full
-scan uses 8 chains, 0 to 6 on ``core_clk`` and 7 on ``apb_clk``, stitched by
-location, and no chain ends on the first stage of a synchronizer. Chain 7
+scan uses 8 chains, 0 to 6 on ``core_clk`` and 7 on ``apb_clk``, and no
+chain ends on the first stage of a synchronizer.
+
+The chains are cut from a depth-first walk of the clock tree, nearest child
+first, so that neighbours in a chain share as much clock path as they can.
+After placement the walk goes by clock gate, and after clock tree synthesis
+the chains are stitched again from the built tree, by leaf buffer. Chained by
+location alone, neighbours often sat under different leaves or gates. Their
+short QN to SI paths then earned little common-path credit against the 5%
+derate, and 3,418 of the 6,232 hold buffers of Run 008 delayed scan inputs
+(Run 009: scan chains in clock-tree order). Chain 7
 holds exactly the ``apb_clk`` flops, 90 in the first placement, and chains 0
 to 6 share the 8,019 ``core_clk`` flops, about 1,146 each. No chain passes
 between the clocks, because shift mode has no hold check between them and
