@@ -12,7 +12,7 @@ DFT_WORK    := $(if $(DFT_CASE),$(DFT_DIR)/cases/$(basename $(notdir $(DFT_CASE)
 
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 CELL_MODELS := $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(KIT_VERILOG)/stdcell/empty.v
-SRAM_MODEL  := $(KIT_VERILOG)/fakeram_256x128.v
+SRAM_MODEL  := tb/gate/fakeram_256x128.sv
 
 .PHONY: scan-sim scan-rules xsim xsim-rtl xsim-netlist test-dft
 

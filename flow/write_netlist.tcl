@@ -3,6 +3,6 @@
 # =============================================================================
 
 source flow/common.tcl
-set stage $::env(NETLIST_STAGE)
+set stage [expr {[info exists ::env(NETLIST_STAGE)] ? $::env(NETLIST_STAGE) : "5_place"}]
 load_stage $stage
 write_verilog $results/$stage.v
