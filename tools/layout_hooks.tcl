@@ -10,6 +10,12 @@ proc layout_options {step} {
             # Without a bound the tree builder spends skew on timing.
             return {-max_skew 40}
         }
+        hold_repair {
+            # By default hold repair also pads ends that already meet the
+            # margin. Found 2 ends missing it on the routed layout, it added
+            # 216 buffers, and 878 for 110 ends at global route.
+            return {-hold_missed_only}
+        }
         default {
             return {}
         }
