@@ -80,6 +80,17 @@ proc read_flow_constraints {{files constraints/cfu_func.sdc}} {
     }
 }
 
+# Sign-off's extraction read hold at macro inputs up to 3 ps worse than the
+# routed layout's own extraction, where other ends read better, so the last
+# hold repair aims 3 ps further at the macros alone.
+proc add_macro_hold_margin {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend pins [get_pins [$inst getName]/clk] }
+    }
+    set_clock_uncertainty -hold 13 $pins
+}
+
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------

@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 # reset ports keep their hold check there. The flow's constraints drop it for
 # functional mode, and it is put back here for the last hold repair.
 unset_path_exceptions -hold -from [get_ports {core_rst_n apb_rst_n}]
+add_macro_hold_margin
 
 set block [ord::get_db_block]
 
@@ -96,7 +97,7 @@ while {([missed] || $retuned) && $rounds < 2} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin 5 -skip_pin_swap
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 12 {*}[layout_options hold_repair]
 
     # New and resized cells are legalized with padding honoured on every
     # side. Locking the other cells left new hold buffers inside the padding
