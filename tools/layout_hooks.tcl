@@ -12,7 +12,7 @@ proc layout_options {step} {
         }
         hold_repair {
             # By default hold repair also pads ends that already meet the
-            # margin. Found 2 ends missing it on the routed layout, it added
+            # margin. With 2 ends missing it on the routed layout it added
             # 216 buffers, and 878 for 110 ends at global route.
             return {-hold_missed_only}
         }
