@@ -11,6 +11,6 @@ SYNTHESIZE     = gatesyn tools/synth.tcl $(DESIGN) $(SYNTH_DIR) $(TRACKER_DEPTH)
 # layout stages, each a Tcl script of the flow
 LAYOUT         = laypnr -threads $(THREADS) -no_splash -exit
 
-# equivalence of the placed netlist with the RTL
-REFERENCE      = gatesyn ref
-EQUIVALENCE    = eqcheck
+# equivalence of a layout netlist with the RTL, given the flow folder and the
+# stage
+EQUIVALENCE    = tools/eqcheck.sh
