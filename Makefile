@@ -17,7 +17,7 @@ export FLOW_REPORTS := $(FLOW_DIR)/reports
 export FLOW_NETLIST := $(SYNTH_DIR)/cfu.v
 export FLOW_THREADS := $(THREADS)
 
-.PHONY: ci synth floorplan place check-floorplan early eqcheck ci-flow model bench test-checks FORCE
+.PHONY: ci synth floorplan place check-floorplan early equivalence ci-flow model bench test-checks FORCE
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -92,13 +92,13 @@ check-floorplan: $(FLOW_DIR)/placed.def
 early: $(FLOW_DIR)/placed.def
 	signoff run signoff/cfu.toml --early $(FLOW_DIR)/placed.def
 
-eqcheck: $(FLOW_RESULTS)/5_place.odb
-	THREADS=$(THREADS) tools/eqcheck.sh $(FLOW_DIR)
+equivalence: $(FLOW_RESULTS)/5_place.odb
+	THREADS=$(THREADS) $(EQUIVALENCE) $(FLOW_DIR) 5_place
 
 test-checks:
 	LAYOUT="$(LAYOUT)" scripts/test_checks.sh
 
-ci-flow: synth floorplan place check-floorplan test-checks early eqcheck
+ci-flow: synth floorplan place check-floorplan test-checks early equivalence
 
 # -----------------------------------------------------------------------------
 # Other groups

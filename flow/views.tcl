@@ -1,10 +1,11 @@
 # =============================================================================
-# views.tcl : hand-off views of one corner
+# views.tcl : timing view, parasitics and netlist of one corner
 # =============================================================================
 
 # One session a corner, since with both corners loaded the fast view would
 # take the slow clock-to-output. The constraints are the sign-off mode's,
 # copied without the driving cell, which names a cell of the slow library.
+# The abstract is written from the DEF by scripts/write_abstract.py.
 set kit     $::env(FLOW_HOME)/platforms/asap7
 set results $::env(FLOW_RESULTS)
 set views   $::env(VIEW_DIR)
@@ -34,10 +35,9 @@ read_spef $views/cfu_$corner.spef
 write_timing_model -library_name cfu_$corner $views/cfu_$corner.lib
 
 # -----------------------------------------------------------------------------
-# Abstract and netlist
+# Netlist
 # -----------------------------------------------------------------------------
 
 if {$corner eq "ss"} {
-    write_abstract_lef $views/cfu.lef
     write_verilog $views/cfu.v
 }

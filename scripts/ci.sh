@@ -41,7 +41,7 @@ step bench        signoff_step --only lock,design,bench,coverage,mutants --out b
 step place        make synth place
 step floorplan    make check-floorplan
 step check_cases  make test-checks
-step equivalence  make eqcheck
+step equivalence  make equivalence
 step early        make early
 
 echo "$passed passed, $failed failed"

@@ -26,6 +26,22 @@ name = "shift"
 sdc  = ["constraints/cfu_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/cfu.lef"
+built     = "build/backend/views/cfu.lef"
+
+[[rebuilt]]
+committed = "views/cfu_ss.lib"
+built     = "build/backend/views/cfu_ss.lib"
+
+[[rebuilt]]
+committed = "views/cfu_ff.lib"
+built     = "build/backend/views/cfu_ff.lib"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
