@@ -7,3 +7,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 006,2026-12-24,084f1fe,routed with ECO; signed off before ECO (FAIL: ir),0.073,0.000,0.009,0,0,19431,46589
 007,2026-12-24,958951d,routed; power ir grid routing placement signed off (PASS); flow timing,0.047,0.000,0.010,0,0,19459,46812
 008,2026-12-24,958951d,signed off (PASS),0.069,0.000,0.010,0,0,19460,46803
+009,2026-12-24,1eddbe3,signed off (PASS); scan chains in clock-tree order,0.079,0.000,0.010,0,0,19132,42988
