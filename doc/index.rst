@@ -23,9 +23,12 @@ port of an enterprise SSD controller, built as one flat ASAP7 block at
                                           tests that cover them
    `Sittang-CFU protocol models`_         Murphi models of the fetch path and class ring,
                                           their findings and directed tests
+   `CFU block integration`_               Hard-block data for the chip: grid, pins, clocks,
+                                          resets, scan, power and views
    =====================================  =====================================================
 
 .. _CFU specification: specification.rst
 .. _CFU ports, registers and ordering: interface.rst
 .. _CFU design review: design_review.rst
 .. _Sittang-CFU protocol models: models.rst
+.. _CFU block integration: integration.rst

@@ -1,0 +1,726 @@
+.. ===========================================================================
+.. integration.rst : hard-block data for chip integration of cfu
+.. ===========================================================================
+
+=====================
+CFU block integration
+=====================
+
+1 Outline
+=========
+
+The command fetch unit is handed to the chip as one flat hard block, top
+module ``cfu``, in ASAP7 at 800 MHz. It holds nine ``fakeram_256x128``
+macros in a staircase, the standard cells of ten units between them, and
+909 signal pins on three edges. Its function and ports are given in CFU
+specification and CFU ports, registers and ordering, and the data needed to
+place, connect, clock, reset, test and power it are given here.
+
+Every figure names the run that made it. The figures in this document come
+from Run 009: scan chains in clock-tree order, whose layout was built by the
+flow of commit ``1eddbe3`` and passed the full sign-off. They are kept in
+tables so that a later run can replace them row by row. Where a table draws
+on a report that the run record does not quote, the table's title or source
+column names that report.
+
+.. figure:: images/cfu_layout.png
+   :width: 100%
+
+   Final layout of Run 009: macros by role, standard cells by unit, and the
+   pin groups on the die edge.
+
+The outline and contents of the block are listed below.
+
+.. table:: Outline
+
+   ===========================  ==========================================  ======================
+   Item                         Value                                       Source
+   ===========================  ==========================================  ======================
+   Die                          233.28 x 155.52 um, 36,279.7 um2            Run 009, sign-off
+   Core                         231.66 x 154.44 um, lower left corner at    Run 009, sign-off
+                                (0.81, 0.54) um
+   Utilization                  51.90% at the floorplan, 53.47% final,      Run 009,
+                                padding excluded                            utilization report
+   Standard cells               37,866 synthesized, 42,988 placed           Run 009, sign-off
+   Macros                       9 x ``fakeram_256x128``, 16.72 x 84.0 um,   CFU specification,
+                                2 um halo                                   section 9.2
+   Signal routing               M2 to M7, no net above M7                   Run 009, sign-off
+   Supply                       M1 and M2 rails, M5, M8 and M9 straps,      CFU specification,
+                                M9 straps are the power pins                section 9.5
+   ===========================  ==========================================  ======================
+
+The macros stand at the positions below, given as the lower left corner of
+each macro's outline in die coordinates and with the orientation of the
+final DEF of Run 009.
+
+.. table:: Macro positions
+
+   ====  ==========================  ==================  ===========
+   Role  Instance                    Lower left (um)     Orientation
+   ====  ==========================  ==================  ===========
+   QB0   u_qstate.u_bank0.u_macro    (0.810, 70.968)     S
+   QB1   u_qstate.u_bank1.u_macro    (34.324, 70.968)    FS
+   QB2   u_qstate.u_bank2.u_macro    (51.044, 70.968)    S
+   QB3   u_qstate.u_bank3.u_macro    (84.558, 70.968)    FS
+   SG0   u_stage.u_sg0.u_macro       (101.278, 70.968)   S
+   SG1   u_stage.u_sg1.u_macro       (134.792, 70.968)   FS
+   NS    u_parse.u_ns.u_macro        (165.516, 0.576)    N
+   CX0   u_ctx.u_cx0.u_macro         (182.236, 0.576)    FN
+   CX1   u_ctx.u_cx1.u_macro         (215.750, 0.576)    N
+   ====  ==========================  ==================  ===========
+
+2 Origin and placement grid
+===========================
+
+2.1 Origin and tracks
+---------------------
+
+The die origin is the lower left corner of the die, and every coordinate in
+this datasheet and in the views counts from it. The routing tracks are made
+by the kit's track script from that origin. The layers that matter at the
+block boundary are listed below.
+
+.. table:: Tracks from the die origin
+
+   =====  ==========  =========  ==========  ===============================
+   Layer  Direction   Pitch      Offset      Use at the boundary
+   =====  ==========  =========  ==========  ===============================
+   M4     horizontal  0.048 um   0.012 um    East edge pins
+   M5     vertical    0.048 um   0.012 um    North and south edge pins
+   M6     horizontal  0.064 um   0.016 um    Reserved tracks
+   M7     vertical    0.064 um   0.016 um    Reserved tracks
+   =====  ==========  =========  ==========  ===============================
+
+Every M6 and M7 track k with k mod 4 = 3, counted from the die origin, is
+obstructed across the whole block and left empty for the chip's buses
+(CFU specification, section 9.4). Track k stands at 0.016 + 0.064 k um, so
+the reserved tracks are centred at 0.208 + 0.256 j um, in y on M6 and in x
+on M7. The die is a whole number of pitches on both layers (3,645 x 0.064 =
+233.28 um and 2,430 x 0.064 = 155.52 um). The reserved tracks and the rule
+report's count of shapes on them are given below.
+
+.. table:: Reserved tracks
+
+   =====  ===============  =====================  ==============  =======
+   Layer  Reserved tracks  Centres (um)           Shapes on them  Source
+   =====  ===============  =====================  ==============  =======
+   M6     607              y = 0.208 + 0.256 j    0               Run 009
+   M7     911              x = 0.208 + 0.256 j    0               Run 009
+   =====  ===============  =====================  ==============  =======
+
+2.2 Placement grid
+------------------
+
+The block must be placed unrotated (orientation N) with its origin on a
+multiple of 0.256 um in x and in y from the chip's origin. This assumes that
+the chip makes its M6 and M7 tracks with the same script, at 0.016 +
+0.064 m um from its own origin, and reserves its tracks m with m mod 4 = 3.
+
+The grid follows from the track positions. With the block at (X, Y), block
+track k lies at X + 0.016 + 0.064 k in chip coordinates. It falls on a chip
+track only if X is a multiple of the pitch, 0.064 um, and it is then chip
+track m = k + X / 0.064. The reserved tracks keep their phase (m mod 4 = 3
+exactly where k mod 4 = 3) only if X / 0.064 is a multiple of 4, which gives
+4 x 0.064 = 0.256 um. The same holds for Y on M6.
+
+A mirrored or rotated block does not line up. Mirrored about its vertical
+axis, M7 track k lands at 233.28 - 0.016 - 0.064 k from the block's new
+lower left corner, which is 0.032 um (half a pitch) off the chip's tracks, because
+the die is a whole number of pitches while the tracks stand 0.016 um in from
+the origin.
+
+Note that 0.256 um keeps only the M6 and M7 tracks in line. If the chip
+also wants the edge pins on its own M4 and M5 tracks (pitch 0.048 um), the
+grid becomes 0.768 um, the least common multiple of 0.256 and 0.048 um.
+
+3 Pins
+======
+
+The 909 signal pins stand on the north, east and south edges, and the west
+edge has none. North and south pins are 0.024 x 0.084 um on M5, east pins
+0.084 x 0.024 um on M4, each touching the die edge and set 0.144 um apart
+along it. Positions below are pin centres along the edge from the die
+origin, read from the final DEF of Run 009. The exact position of every pin
+is in the LEF view.
+
+3.1 North edge
+--------------
+
+The north edge (y = 155.52 um) carries the doorbell and the AXI4 read
+master, both on M5.
+
+.. table:: North edge pins, Run 009
+
+   ==========  =========  ====  ===  ====  =====  =====================
+   Interface   Ports      Pins  In   Out   Layer  x (um)
+   ==========  =========  ====  ===  ====  =====  =====================
+   Doorbell    db_*       28    27   1     M5     78.060 to 84.540
+   AXI4 read   axi_*      366   266  100   M5     153.516 to 206.076
+   ==========  =========  ====  ===  ====  =====  =====================
+
+3.2 East edge
+-------------
+
+The east edge (x = 233.28 um) carries the ports to the FTL and the DTE on M4,
+above CX1.
+
+.. table:: East edge pins, Run 009
+
+   ============  =========  ====  ===  ====  =====  =====================
+   Interface     Ports      Pins  In   Out   Layer  y (um)
+   ============  =========  ====  ===  ====  =====  =====================
+   Context       ctx_*      267   9    258   M4     86.700 to 125.004
+   Sub-request   sr_*       134   1    133   M4     125.148 to 144.300
+   Tag return    tr_*       10    9    1     M4     144.444 to 145.740
+   ============  =========  ====  ===  ====  =====  =====================
+
+3.3 South edge
+--------------
+
+The south edge (y = 0) carries the clocks, the resets, the APB slave and the
+scan ports on M5, west of NS. From west to east they stand as below.
+``apb_clk`` stands among the APB pins.
+
+.. table:: South edge pins, Run 009
+
+   ================  ==========================  ====  ===  ====  =====  =====================
+   Interface         Ports                       Pins  In   Out   Layer  x (um)
+   ================  ==========================  ====  ===  ====  =====  =====================
+   Core clock        core_clk                    1     1    .     M5     2.892
+   Scan              scan_in[3:0]                4     4    .     M5     6.060 to 6.492
+   Scan              scan_en                     1     1    .     M5     80.940
+   Scan              scan_mode                   1     1    .     M5     96.060
+   Resets            core_rst_n                  1     1    .     M5     96.204
+   Resets            apb_rst_n                   1     1    .     M5     96.348
+   APB               apb_p*, apb_irq             82    47   35    M5     96.492 to 108.300
+   APB clock         apb_clk                     1     1    .     M5     98.364
+   Scan              scan_out[7:0]               8     .    8     M5     118.812 to 119.820
+   Scan              scan_in[7:4]                4     4    .     M5     163.020 to 163.452
+   ================  ==========================  ====  ===  ====  =====  =====================
+
+The scan outputs stand in the order 7, 3, 2, 1, 0, 4, 5, 6 from the west.
+
+3.4 Power pins
+--------------
+
+VDD and VSS are M9 straps 1.6 um wide that run the height of the core, from
+y = 0.531 to 154.989 um. Each rail has 23 straps (k = 0 to 22) at a pitch
+of 10.24 um, and the two rails alternate every 5.12 um.
+
+.. table:: Power pins, Run 009
+
+   ====  =====  ======  ====================  ==================
+   Net   Layer  Straps  Centres (um)          Span in y (um)
+   ====  =====  ======  ====================  ==================
+   VDD   M9     23      x = 7.12 + 10.24 k    0.531 to 154.989
+   VSS   M9     23      x = 2.00 + 10.24 k    0.531 to 154.989
+   ====  =====  ======  ====================  ==================
+
+4 Clocks
+========
+
+4.1 Clock entry
+---------------
+
+``core_clk`` enters at the southwest corner, on M5 at x = 2.892 um of the
+south edge. Its tree runs its trunk on M6 and M7 from that corner to the
+clock gates of each region (CFU specification, section 9.6). ``apb_clk``
+enters on the south edge at x = 98.364 um, among the APB pins, and drives
+the 90 flops of the APB domain. The two clocks are asynchronous, and
+every path between them passes a synchronizer or is held behind one
+(CFU specification, section 8.3).
+
+4.2 Insertion delay and skew
+----------------------------
+
+The bridge and the DRAM controller must be balanced against the insertion
+delay below. The port budgets of section 5 count from the clock arrival at
+the block's register nearest the mean, so the chip's clock at its own
+interface registers should arrive with that mean. The sign-off reads the
+arrival at every register clock pin, and its figures are the same in func
+and shift mode.
+
+.. table:: Register clock arrival in ps, sign-off timing tables of Run 009
+
+   ========  ======  =====  ========  ========  =====
+   Clock     Corner  Mean   Earliest  Latest    Skew
+   ========  ======  =====  ========  ========  =====
+   core_clk  SS      259.3  250.4     278.1     27.7
+   core_clk  TT      195.9  187.3     209.2     22.0
+   core_clk  FF      160.2  151.7     172.2     20.5
+   apb_clk   SS      74.6   72.5      77.4      4.8
+   apb_clk   TT      55.4   53.8      57.6      3.8
+   apb_clk   FF      44.3   42.8      46.3      3.5
+   ========  ======  =====  ========  ========  =====
+
+The clock report counts the macro clock pins as well. Each macro's clock
+stands 3.7 to 13.0 ps ahead of the mean arrival at the registers that feed
+it, within the 0 to 20 ps of CFU specification, section 9.6. The report
+gives the latest arrival on the late, derated edge, and the skew between the
+middles of the early and late arrivals, at the slow and fast corners.
+
+.. table:: Clock arrival with the macros in ps, clock report of Run 009
+
+   ========  ======  ======  =====
+   Clock     Corner  Latest  Skew
+   ========  ======  ======  =====
+   core_clk  SS      297.2   32.5
+   core_clk  FF      182.4   22.7
+   apb_clk   SS      83.6    4.7
+   apb_clk   FF      49.8    3.5
+   ========  ======  ======  =====
+
+The registers at the ports stand close to the mean. The sign-off finds the
+farthest of the 904 ``core_clk`` port registers 7.5 ps from the mean at SS,
+6.2 ps at TT and 6.7 ps at FF, and the farthest of the 82 ``apb_clk`` port
+registers 2.7 ps, 2.2 ps and 2.0 ps from it (Run 009, func mode). Clock slew
+is 30.3 ps at TT (Run 009).
+
+5 Port budgets
+==============
+
+5.1 Functional mode
+-------------------
+
+The constraints give each interface an external delay, the part of the
+clock period taken outside the block, counted from the register clock
+arrival nearest the mean of section 4.2. The block's own share is the
+period less that delay and the 40 ps of setup uncertainty. The minimum
+external delay is 0 on every port. Inputs are driven by a
+``BUFx4_ASAP7_75t_L`` and outputs carry 5 fF. The budgets of functional
+mode are listed below.
+
+.. table:: Port budgets, func
+
+   ================================  =========================  ========  ===========  ===========
+   Interface                         Ports                      Clock     Outside      Inside
+   ================================  =========================  ========  ===========  ===========
+   Doorbell                          db_*                       core_clk  500 ps       710 ps
+   AXI4 read                         axi_*                      core_clk  625 ps       585 ps
+   Sub-request                       sr_*                       core_clk  450 ps       760 ps
+   Tag return                        tr_*                       core_clk  450 ps       760 ps
+   Context                           ctx_*                      core_clk  450 ps       760 ps
+   APB                               apb_p*, apb_irq            apb_clk   4,000 ps     5,960 ps
+   Scan, chains 0 to 6               scan_in[6:0],              core_clk  500 ps       710 ps
+                                     scan_out[6:0]
+   Scan, chain 7                     scan_in[7], scan_out[7]    apb_clk   4,000 ps     5,960 ps
+   Scan enable and mode              scan_en, scan_mode         core_clk  500 ps       710 ps
+   Core reset                        core_rst_n                 core_clk  500 ps       .
+   APB reset                         apb_rst_n                  apb_clk   4,000 ps     .
+   ================================  =========================  ========  ===========  ===========
+
+Every port is registered at the block edge except ``ctx_req_valid`` and
+``ctx_req_tag``, which reach the context macros' address pins through a
+multiplexer, so their 760 ps include the macro setup (CFU ports, registers
+and ordering, section 6). The scan ports are static in functional mode, and
+sign-off holds ``scan_en`` and ``scan_mode`` at 0.
+
+Some paths are bounded rather than timed against a clock. Each reset must
+reach the first stage of its synchronizer within one period of its clock
+(1.25 ns for ``core_rst_n``, 10 ns for ``apb_rst_n``), with hold not
+checked. Paths between ``core_clk`` and ``apb_clk`` are held to one core
+period (1.25 ns) either way, without clock latency and with hold not
+checked.
+
+The port paths of Run 009 leave the slack below, read from the sign-off
+report on the worst port path at each corner.
+
+.. table:: Port path slack, func, Run 009
+
+   ======================  ========  ========  ========  =============================
+   Check                   SS        TT        FF        Worst port
+   ======================  ========  ========  ========  =============================
+   Output setup            +277.1    +375.9    +433.1    axi_rready
+   Output hold             +65.8     +45.6     +32.8     sr_offset[3]
+   ======================  ========  ========  ========  =============================
+
+The worst slack over all paths of the block is given below. At SS the worst
+setup path ends at an SRAM data input (``u_qstate.u_bank3.u_macro``), so it
+rests on the macro's typical view. At TT and FF it starts at
+``axi_arready``.
+
+.. table:: Slack over all paths, func, Run 009
+
+   ======================  ========  ========  ========
+   Check                   SS        TT        FF
+   ======================  ========  ========  ========
+   Setup                   +78.7     +255.6    +331.8
+   Hold                    +30.7     +17.7     +10.5
+   ======================  ========  ========  ========
+
+Slack is in ps.
+
+5.2 Shift mode
+--------------
+
+In shift mode both clocks run at 10 ns, and every port, scan ports
+included, has 4,000 ps outside the block on its clock, which is the
+tester's timing.
+
+6 Resets
+========
+
+6.1 Lengths and order
+---------------------
+
+Both resets are active low and asynchronous at the pin. Each passes a
+two-flop synchronizer with no reset of its own into a synchronous reset of
+its domain, so the block enters and leaves reset only while its clocks run,
+and every register clears at a clock edge. The minimum lengths below follow
+from the synchronizers (CFU specification, section 8.2).
+
+.. table:: Reset lengths
+
+   ==========  ===========================  ==============================================
+   Reset       Minimum                      Reason
+   ==========  ===========================  ==============================================
+   core_rst_n  32 core_clk cycles (40 ns)   Core synchronizer, then the APB side must see
+                                            the core in reset through its own synchronizer
+   apb_rst_n   4 apb_clk cycles (40 ns)     APB synchronizer and one cycle to clear the
+                                            slave
+   ==========  ===========================  ==============================================
+
+Either reset may be applied alone, and both may be applied together, in
+which case the APB side ends every access with PSLVERR until the core has
+finished its scrub. The testbench applies each alone and both together, on
+the RTL and on the final netlist (Run 009). The AXI bridge, the FTL's
+sub-request consumer and the DTE must be reset with the core, because tags
+and bursts held outside the block do not survive a core reset (CFU ports,
+registers and ordering, section 7.1). Before a core reset in operation,
+software sets ``CTRL.FETCH_STOP``, waits for ``STATUS.IDLE`` and then resets
+the core (CFU specification, section 8.4). After the core reset is released,
+the block scrubs its queue banks and namespace table for 256 cycles, and
+``STATUS.READY`` rises 256 and a few cycles after the release.
+
+In ``scan_mode`` the synchronizers are bypassed, so the tester drives each
+reset in step with the clocks.
+
+6.2 Effect of each reset alone
+------------------------------
+
+The effect of each reset at the ports is listed below (CFU specification,
+section 8.2, and CFU ports, registers and ordering, section 7.1).
+
+.. table:: Effect of each reset alone at the ports
+
+   ==========  ====================================================================
+   Reset       Ports
+   ==========  ====================================================================
+   core_rst_n  ``db_ready``, ``axi_rready``, ``tr_ready`` and ``ctx_req_ready`` are
+               0, and ``axi_arvalid``, ``sr_valid`` and ``ctx_rsp_valid`` are 0,
+               in reset and through the 256-cycle scrub. An APB access in progress
+               or starting in that time ends with ``apb_pslverr`` and reads 0.
+               Every queue and namespace is deleted and every tag freed.
+   apb_rst_n   ``apb_pready`` and ``apb_pslverr`` are 0, ``apb_prdata`` is 0 and
+               ``apb_irq`` is low until the interrupt level is synchronized again.
+               Every core port keeps working. Queues, namespaces and registers
+               keep their values. An access that the core had already taken
+               completes in the core without an acknowledge, and software treats
+               it as of unknown effect.
+   ==========  ====================================================================
+
+7 Scan
+======
+
+Full scan uses eight chains. Chains 0 to 6 hold the ``core_clk`` flops and
+chain 7 the ``apb_clk`` flops, so no chain passes between the clocks and no
+lockup latch is needed. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. No chain ends on the first stage of a synchronizer. The
+chains are cut from a walk of the clock tree, by clock gate after placement
+and again by leaf buffer after clock tree synthesis, so that neighbours in a
+chain share most of their clock path (CFU specification, section 8.5). The
+scan flop has only an inverted output, so a chain with an odd number of
+flops inverts. The 8,111 scan flops of the final netlist are shared out as
+below.
+
+.. table:: Scan chains, scan chain report of Run 009
+
+   =====  ========  ======  =======
+   Chain  Clock     Flops   Inverts
+   =====  ========  ======  =======
+   0      core_clk  1,146   no
+   1      core_clk  1,146   no
+   2      core_clk  1,146   no
+   3      core_clk  1,146   no
+   4      core_clk  1,146   no
+   5      core_clk  1,146   no
+   6      core_clk  1,145   yes
+   7      apb_clk   90      no
+   =====  ========  ======  =======
+
+Shift needs ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns.
+``scan_en`` also enables every clock gate, and ``scan_mode`` bypasses the
+reset synchronizers. Each ``scan_out`` is driven by an AND2 of its chain's
+last flop and ``scan_mode``, placed at the pin, so every ``scan_out`` is 0 in
+functional mode, where the last flop may hold an unknown value. Shift timing
+and the shift simulation of the final netlist are given below.
+
+.. table:: Scan shift results
+
+   ==========================================  =======================  ==============
+   Figure                                      Value                    Source
+   ==========================================  =======================  ==============
+   Shift setup slack, SS                       +5.44 ns                 Run 009
+   Shift hold slack, SS and FF                 +30.7 ps, +10.5 ps       Run 009
+   Shift through every chain                   pass, also with          Run 009
+                                               apb_clk 2.5 ns late
+   ==========================================  =======================  ==============
+
+8 Power
+=======
+
+8.1 Drop and bump map
+---------------------
+
+The static drop was computed with one ideal feed point for each chip bump on
+the M9 straps, 15 for each rail, as the sign-off configuration sets them.
+The bumps of one rail stand 51.2 um apart in x (five strap pitches) and
+50 um apart in y, and VSS is offset from VDD by half a pitch in x and y.
+
+.. table:: Bump map for the drop
+
+   ====  =================================  ==================
+   Rail  x (um)                             y (um)
+   ====  =================================  ==================
+   VDD   27.6, 78.8, 130.0, 181.2, 232.4    25.0, 75.0, 125.0
+   VSS   2.0, 53.2, 104.4, 155.6, 206.8     50.0, 100.0, 150.0
+   ====  =================================  ==================
+
+The drop figures of section 8.2 hold for this map. A sparser or shifted
+map needs its own analysis.
+
+8.2 Drop and power figures
+--------------------------
+
+The drop and power figures of Run 009 are listed below. The supply is
+0.7 V at TT, and the limit of the drop is 3% of it on each rail (21 mV).
+
+.. table:: Drop and power, Run 009
+
+   ==============================  =================================  ================
+   Figure                          Value                              Source
+   ==============================  =================================  ================
+   Static drop, VDD                1.235% (8.64 mV), peak at SG0      Run 009
+   Static drop, VSS                1.206% (8.44 mV), peak at CX1      Run 009
+   Power, TT, workload, func       47.6 mW                            Run 009
+   Of which macros                 40.0 mW                            Run 009
+   Of which clock network          2.4 mW                             Run 009, sign-off
+   Leakage                         1.2 mW                             Run 009, sign-off
+   ==============================  =================================  ================
+
+The SRAM macro is a stand-in whose views state no real power, so each macro
+is taken to draw 4 mW (CFU specification, section 10.2). The sign-off adds
+that power to what the macro's Liberty view states, and the drop analysis
+draws it in each of the nine macros. The macro power and the drop at the
+macros are therefore estimates, and the chip must repeat the drop analysis
+with the power of the SRAM it uses.
+
+9 Views
+=======
+
+9.1 Views
+---------
+
+The views of the block are listed below. All are written from the final
+layout of the run that signs it off, here Run 009.
+
+.. table:: Views
+
+   ============================  ========================  =================================================
+   View                          File                      Content
+   ============================  ========================  =================================================
+   Abstract                      cfu.lef                   Outline, signal and supply pins, obstructions
+   Liberty, SS                   cfu_ss.lib                Timing model at SS (0.63 V, 100 C), func mode
+   Liberty, FF                   cfu_ff.lib                Timing model at FF (0.77 V, 0 C), func mode
+   Netlist                       cfu.v                     Final netlist with scan chains, clock tree,
+                                                           filler and tap cells
+   Parasitics                    cfu_ss.spef, cfu_ff.spef  Extracted wires of the final layout
+   Constraints                   sdc/cfu_func.sdc,         Constraints of each mode, plain numbers
+                                 sdc/cfu_shift.sdc
+   Layout                        cfu.gds                   Final GDS with the standard cells merged
+   ============================  ========================  =================================================
+
+The timing models hold ``scan_en`` and ``scan_mode`` at 0, so they describe
+functional mode only. Shift timing comes from the netlist, the parasitics
+and the shift constraints.
+
+The abstract is a ``CLASS BLOCK`` macro of the die's size with its origin at
+the die origin. Its 909 signal pins have the layers, shapes and directions of
+the final DEF, and VDD and VSS each have their 23 M9 straps (section 3.4).
+The abstract obstructs the layers as below.
+
+.. table:: Obstructions of the abstract
+
+   ==============  =========================================================  ==================
+   Layers          Obstructed                                                 DESIGNRULEWIDTH
+   ==============  =========================================================  ==================
+   M1 to M3        Everywhere                                                 0.018 um
+   M4, M5          Everywhere but a spacing window at each pin                0.024 um
+   M6, M7          Everywhere but a stripe on each reserved track             0.032 um
+   V1 to V5        Everywhere                                                 .
+   M8, V6 to V8    Where the block draws them                                 .
+   M9              Nowhere, the layer carries the supply pins only            .
+   ==============  =========================================================  ==================
+
+Each obstruction carries the layer's wire width as DESIGNRULEWIDTH, so the
+chip's router spaces its wires from the obstruction as from a wire of that
+width, not as from one wide shape. The abstract check found no wider shape
+of the layout nearer a free area than its own spacing. It counts the
+reserved tracks that stay free for a 0.032 um wire in the LEF: 607 of 607 on
+M6 and 911 of 911 on M7 (Run 009). It also found every pin of the layout in
+the LEF, every layout shape on M6 to M9 and V6 to V8 inside an obstruction
+or pin, and no obstruction within spacing of a pin.
+
+The abstract declares no ``SYMMETRY``. Only R0 keeps the pins and the
+reserved tracks on the chip's grid (section 2.2), so the chip's placer must
+not flip or rotate the block.
+
+The SDC file of each mode is written by the timer from the project's
+constraints as they are read on the routed layout. It holds plain numbers,
+with times in ps, and sources nothing. Read alone on the final netlist with
+its parasitics, each file gives the same clocks, port delays, derates,
+loads, driving cells, case analysis and exceptions as the project's
+constraints, and the same slack on every port and edge (Run 009). The port
+delays name with ``-reference_pin`` the clock pin of an inner register near
+the mean arrival (``u_parse.stage_prp2[36]$_DFF_P_/CLK`` for ``core_clk``
+and ``u_apb.cross_addr[4]$_DFFE_PP_/CLK`` for ``apb_clk``), so the files
+serve the flat netlist only. Where the chip uses the Liberty model, whose
+cell has no such pin, it takes the budgets of section 5 instead.
+
+9.2 Rebuilding the views
+------------------------
+
+``make views`` writes the views into ``build/backend/views`` from the final
+layout and checks them. The GDS is copied from the final stage, and the LEF
+is written from the final DEF. The netlist, the parasitics of each corner
+and the Liberty models for SS and FF are written in one session per corner,
+which extracts the parasitics, reads them back and writes the timing model
+under the functional constraints. Those constraints are copied without the
+driving cell, which names a cell of the slow library in every corner. The
+SDC of each mode is then written by the timer as section 9.1 describes.
+
+Three checks follow. The abstract is compared with the final DEF and read
+back by OpenROAD and KLayout. Each mode's SDC is read alone and compared
+with the project's constraints. The timing models are compared with flat
+timing (section 9.3). Each check must also fail on a spoiled view kept with
+the project's tests.
+
+The LEF and the two Liberty models are committed under ``views/``, copied
+from a build that passed its checks. Every full sign-off run compares the
+rebuilt views with the committed ones. In Run 009 the LEF was equal and no
+Liberty entry differed. The GDS, netlist, parasitics and SDC files are
+rebuilt by make and not committed.
+
+9.3 Models against the block
+----------------------------
+
+The models give the clock insertion of section 4.2 as clock-tree arcs on
+the clock ports (``min_clock_tree_path`` and ``max_clock_tree_path``),
+beside the port arcs. An input arc gives the setup or hold time at the port,
+and an output arc the delay to the port, both from the clock edge at the
+block's registers. A timer that propagates clocks adds the insertion, so the
+models match flat timing only when the chip times them with propagated
+clocks and the same derates as the block's constraints (5% early and late on
+cells and nets). With ideal clocks the insertion is left out, and the output
+arcs read short by about the insertion delay.
+
+The view check times 120 arcs of 30 ports at each corner, a few ports of
+every interface, once through the model in a wrapper and once flat from the
+final netlist and parasitics, under the same constraints. A model arc may be
+looser than flat timing by at most 2 ps or 1%, whichever is larger, and
+stricter by at most 25 ps. A positive difference makes the model stricter
+for setup, hold and the latest output, and a negative one for the earliest
+output. Named paths of each interface are listed below.
+
+.. table:: Timing model against flat timing in ps, view check of Run 009
+
+   ===========  ===============  ========================  ========  ========  ========  ========  ========  ========
+   Interface    Port             Arc                       SS model  SS flat   SS diff.  FF model  FF flat   FF diff.
+   ===========  ===============  ========================  ========  ========  ========  ========  ========  ========
+   Doorbell     db_valid         setup rise                -88.8     -88.9     +0.13     -63.1     -63.0     -0.13
+   Doorbell     db_ready         clock to output max rise  448.9     448.9     +0.00     263.5     263.3     +0.20
+   AXI4 read    axi_rdata[0]     setup rise                -87.6     -87.3     -0.24     -63.5     -63.4     -0.08
+   AXI4 read    axi_arready      setup fall                196.5     190.4     +6.13     81.1      78.1      +2.96
+   AXI4 read    axi_rready       clock to output max fall  586.6     586.0     +0.60     321.5     321.5     +0.00
+   Sub-request  sr_ready         setup rise                257.1     256.7     +0.41     123.5     123.4     +0.06
+   Sub-request  sr_valid         clock to output min rise  353.7     353.9     -0.20     207.2     207.3     -0.10
+   Tag return   tr_tag[0]        setup rise                -38.8     -44.4     +5.57     -38.9     -41.9     +2.99
+   Tag return   tr_ready         clock to output max rise  431.6     431.5     +0.10     251.2     251.3     -0.10
+   Context      ctx_req_valid    setup fall                218.3     214.3     +4.05     89.0      87.3      +1.65
+   Context      ctx_req_tag[0]   hold fall                 123.8     107.5     +16.30    114.0     105.4     +8.60
+   Context      ctx_rsp_data[0]  clock to output max rise  384.1     384.1     +0.00     224.7     224.5     +0.20
+   APB          apb_psel         setup rise                232.1     232.5     -0.39     123.5     122.7     +0.76
+   APB          apb_paddr[2]     hold fall                 1.6       -8.7      +10.34    9.4       3.7       +5.65
+   APB          apb_pwdata[0]    hold fall                 2.3       -7.9      +10.24    9.8       4.2       +5.66
+   APB          apb_prdata[0]    clock to output max rise  202.5     202.4     +0.10     109.1     109.1     +0.00
+   ===========  ===============  ========================  ========  ========  ========  ========  ========  ========
+
+No arc is out of bounds. No arc is looser than flat timing by more than
+0.8 ps. At SS 16 of the 120 arcs and at FF 12 are stricter by more than
+2 ps or 1%. The largest is the hold fall of ``ctx_req_tag[0]``, 16.3 ps at
+SS and 8.6 ps at FF, followed by the hold falls of the APB inputs
+(``apb_paddr[2]`` and ``apb_pwdata[0]``), about 10.3 ps at SS and 5.7 ps at
+FF. These lie in the safe direction, because the model asks the chip for
+more hold than the block needs. The model writer finds shorter data delays
+on these hold paths than flat timing does.
+
+10 Not checked
+==============
+
+The items below were not checked, or were checked only in part, for the
+layout of Run 009. Each leaves work for the chip team.
+
+.. table:: Not checked
+
+   ================================  ==============================================================
+   Item                              What was left out
+   ================================  ==============================================================
+   Antenna                           The ASAP7 kit has no antenna rules, so no antenna check ran
+                                     (Run 009).
+   SRAM timing and power             The macro has a typical view only (0.7 V, 25 C), timed with a
+                                     10% derate each way at every corner. Paths through the
+                                     macros, their power and the drop at them are estimates.
+   Hold margin at FF                 Met at +10.5 ps, but thin. The layout holds 2,522 hold
+                                     buffers, 1,511 on data inputs, 509 in logic, 331 on scan
+                                     inputs and 169 at macro inputs (Run 009).
+   LVS                               The kit has no LVS deck. The sign-off traced the GDS metal and
+                                     vias to the cell pins and extracted no device. The macros are
+                                     black boxes taken as their LEF pins.
+   DRC                               The deck ran on 77 of the die's 384 windows. The 32,305
+                                     markers of 13 rules that stock blocks break as well were not
+                                     judged. The macros are black boxes.
+   Parasitic corners                 One set of RC rules serves SS and FF, so the wires are the same
+                                     at every corner.
+   Power and drop                    The drop is static, with ideal feeds. Switching activity comes
+                                     from a simulation without cell delays, so glitch power is left
+                                     out.
+   Clock crossings                   Checked for structure only. Pulse widths and the stability of
+                                     the data were left to the testbench.
+   Scan capture                      Only shift (``scan_en`` and ``scan_mode`` at 1) and func (both
+                                     at 0) are constrained, so capture is not timed.
+   Equivalence                       Proved with ``scan_en`` and ``scan_mode`` at 0, without the
+                                     ``scan_out`` ports, which the shift simulation covers instead.
+                                     The sign-off's comparison of the final netlist with the RTL
+                                     left 653 of 24,786 compare points to 64 random runs of 20,000
+                                     cycles. The project's own equivalence check, with the same
+                                     constants, proved the final netlist equal to the RTL as read
+                                     by synthesis.
+   Reserved tracks at the chip       OpenROAD's global router, in a trial with the abstract in a
+                                     small top, blocked every reserved stripe, because it merges a
+                                     block's obstructions on a layer into one box. Its detailed
+                                     router routed nets on the reserved tracks with guides and no
+                                     violation. A chip built with OpenROAD must therefore pre-route
+                                     or guide its buses over the block. The trial is not part of
+                                     the repository.
+   Readers of the abstract           The LEF was read only by OpenROAD and KLayout.
+   Hand-off netlist                  The netlist holds the filler and tap cells of the layout,
+                                     505,892 fillers and 4,844 taps, none of them connected. A
+                                     flow that reads it for timing or equivalence must drop them.
+   Timing models                     Only the 120 arcs of section 9.3 at each corner were compared
+                                     with flat timing. The model writer leaves out path exceptions
+                                     given with ``-through`` or ``-to``, so the models may be
+                                     tighter than the block. No model was written for TT.
+   Verification                      Two of 50 mutants survive, and the Murphi message model is
+                                     stricter than the design on deleted queues (project README,
+                                     Open items).
+   ================================  ==============================================================
