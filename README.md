@@ -17,13 +17,14 @@ four left empty.
 
 ## Release 1.0
 
-Release 1.0 of `cfu` is the commit that brings this section. Its sign-off
-is run 010 (`runs/010-release-1.0.rst`): `make signoff` on a clean clone of
-the commit, which rebuilds the block from synthesis to GDS with its hand-off
-views, runs the full sign-off command and the project's own scripts, and
-then `signoff run signoff/cfu.toml --release`. The layout is that of run 009,
-which gives SIGNOFF PASS in both modes at SS, TT and FF with all three
-manufacturability rules in force. The RTL is frozen at commit `7d4a025`.
+Release 1.0 of `cfu` is commit `994a302`, and it is signed off (run 010,
+`runs/010-release-1.0.rst`). On a clean clone of it, `make signoff`
+rebuilt the block from synthesis to GDS with its hand-off views and gives
+SIGNOFF PASS in both modes at SS, TT and FF with all three
+manufacturability rules in force, and every own script passes on the same
+layout. `signoff run signoff/cfu.toml --release` then gives SIGNOFF PASS
+with nothing open (30 passed). The layout equals that of run 009 byte for
+byte. The RTL is frozen at commit `7d4a025`.
 
 Closed in this release:
 
@@ -45,9 +46,9 @@ What stays open is listed under "Open items" below.
 
 ## Targets and measured results
 
-The figures come from the full sign-off run of run 009 (layout built by the
-flow of commit `1eddbe3`) and from the project's own scripts on that
-layout. SRAM timing and power rest on the typical-only
+The figures come from the release run, run 010 (`make signoff` on a clean
+clone of commit `994a302`), and from the project's own scripts in it. Its
+layout and recorded figures equal those of run 009. SRAM timing and power rest on the typical-only
 macro view and are estimates.
 
 | Target | Limit | Measured | Source |
@@ -86,7 +87,7 @@ It runs `signoff run signoff/cfu.toml --only lock,design,bench,coverage,mutants`
 the flow from synthesis through placement (`make synth place`), the
 floorplan and scan check, the bad inputs that each of the flow's checks must
 catch, the equivalence check of the placed netlist against the RTL, and
-`signoff run --early` on the placed DEF. It took 599 s on a clean clone.
+`signoff run --early` on the placed DEF. It took 474 s on a clean clone of commit `994a302`.
 
 Other targets:
 
