@@ -177,9 +177,10 @@ are those of the testbench unless stated otherwise.
      - Each macro clock pin is placed at, or up to 20 ps before, the mean
        arrival of its feeding registers, and the remaining hold cells are in
        the cell budget (sections 9.6, 10.1).
-     - Run 008: every macro clock pin leads its feeding registers by
-       0 to 20 ps at SS and FF (own clock report), and sign-off hold on the
-       routed, extracted layout is +9.6 ps at FF.
+     - Run 009: every macro clock pin leads its feeding registers by
+       3.7 to 13.0 ps at SS and FF (own clock report), 169 hold buffers
+       delay macro inputs, and sign-off hold on the routed, extracted layout
+       is +10.5 ps at FF.
    * - R2-1
      - A delete that waits only for tracker entries completes while a burst
        of the queue is held in fetch or a pick of it is in the pipeline. The
