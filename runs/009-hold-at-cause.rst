@@ -85,7 +85,7 @@ common-path credit::
 Two neighbours under ``clkbuf_leaf_21_u_stage__04302_`` get 25.2 ps of
 credit and meet hold at +11.0 ps with no buffer.
 
-The repair itself added the rest. laypnr's hold repair by default also pads
+The repair itself added the rest. The router's hold repair by default also pads
 ends that already meet the margin: on the routed layout it found 2 ends
 under the margin and added 216 buffers, and at global route 878 for 110
 ends.
