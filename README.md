@@ -17,8 +17,8 @@ four left empty.
 
 ## Release 1.0
 
-Release 1.0 of `cfu` is commit `994a302`, and it is signed off (run 010,
-`runs/010-release-1.0.rst`). On a clean clone of it, `make signoff`
+Release 1.0 of `cfu` is commit `994a302`, and it is signed off (Run 010:
+release 1.0, in the run records). On a clean clone of it, `make signoff`
 rebuilt the block from synthesis to GDS with its hand-off views and gives
 SIGNOFF PASS in both modes at SS, TT and FF with all three
 manufacturability rules in force, and every own script passes on the same
