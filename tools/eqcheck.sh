@@ -21,7 +21,7 @@ done
 lib_flags=$(for lib in $libs $kit/fakeram_256x128.lib; do printf ' --lib %s' "$lib"; done)
 
 # Reference from the RTL without the scan outputs, which scan rewires.
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN:-design.json}")
 gatesyn ref --top cfu -G TRACKER_DEPTH=${TRACKER_DEPTH:-32} $lib_flags --remove-port scan_out \
     -o "$work/in/ref.v" $files > "$work/ref.log" 2>&1
 
