@@ -118,3 +118,4 @@ ci:
 	scripts/ci.sh
 include flow/dft.mk
 include flow/backend.mk
+include flow/nswp.mk

@@ -26,8 +26,10 @@ step() {
 
 # a sign-off verdict of PARTIAL or OPEN passes; FAIL and ERROR do not
 signoff_step() {
+    local config=$1
+    shift
     local out
-    out=$(signoff run signoff/cfu.toml "$@" 2>&1)
+    out=$(signoff run "$config" "$@" 2>&1)
     local status=$?
     echo "$out"
     [ "$status" -eq 0 ] || return 1
@@ -37,7 +39,9 @@ signoff_step() {
 export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 export QT_QPA_PLATFORM=offscreen
 
-step bench        signoff_step --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench
+step bench        signoff_step signoff/cfu.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench
+step nswp_source  make nswp-source
+step nswp_bench   signoff_step signoff/cfu_nswp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-nswp
 step place        make synth place
 step floorplan    make check-floorplan
 step check_cases  make test-checks
