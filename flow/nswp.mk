@@ -4,6 +4,7 @@
 
 NSWP_DIR     := build/nswp
 NSWP_SRC     := $(NSWP_DIR)/src
+NSWP_STAMPS  := $(NSWP_DIR)/stamps
 NSWP_DESIGN  := eco/nswp/design.json
 NSWP_PATCHES := $(sort $(wildcard eco/nswp/*.patch))
 NSWP_BASE    := $(shell find rtl tb -type f | sort)
@@ -30,13 +31,49 @@ $(NSWP_SRC)/patched.sha: FORCE
 # Synthesis of the patched RTL
 # -----------------------------------------------------------------------------
 
-NSWP_FLOW    := $(NSWP_DIR)/flow
-NSWP_NETLIST := $(NSWP_FLOW)/synth/cfu.v
+NSWP_FLOW     := $(NSWP_DIR)/flow
+NSWP_NETLIST  := $(NSWP_FLOW)/synth/cfu.v
+NSWP_RELEASED := $(NSWP_DIR)/released
+NSWP_SYNTH    := $(NSWP_DIR)/synth/cfu.v
+
+# Units whose RTL and inputs the patch leaves as they are. The patch changes
+# parse and regs, and its points that differ lie in parse, split and ctx
+# (make nswp-compare).
+NSWP_KEPT     := cfu_db_intake cfu_arb cfu_apb cfu_fetch cfu_qstate cfu_stage
 
 .PHONY: nswp-synth nswp-start nswp-eco nswp-finish nswp-gds
 
-nswp-synth: nswp-source
-	$(MAKE) --no-print-directory synth DESIGN=$(NSWP_DESIGN) FLOW_DIR=$(NSWP_FLOW)
+nswp-synth: $(NSWP_SYNTH)
+
+$(NSWP_STAMPS)/synth.sha: nswp-source FORCE
+	@mkdir -p $(NSWP_STAMPS)
+	@sha256sum $(NSWP_SRC)/patched.sha $(NSWP_DESIGN) tools/synth.tcl tools/synth_units.tcl tools/tools.mk $(SDC) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(NSWP_STAMPS)/released.sha: $(FLOW_NETLIST) FORCE
+	@mkdir -p $(NSWP_STAMPS)
+	@sha256sum $(FLOW_NETLIST) $(DESIGN) tools/synth.tcl tools/synth_units.tcl tools/tools.mk $(SDC) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# The patched RTL, synthesised whole by the same script, flat and by unit
+$(NSWP_NETLIST): $(NSWP_STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	$(SYNTHESIZE_UNITS) $(NSWP_DESIGN) $(@D) $(TRACKER_DEPTH) $(THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cat $(@D)/cells_by_unit.txt
+
+# Release 1.0's RTL by unit. Its flat netlist must equal release 1.0's.
+$(NSWP_RELEASED)/cfu_units.v: $(NSWP_STAMPS)/released.sha
+	@mkdir -p $(@D)
+	$(SYNTHESIZE_UNITS) $(DESIGN) $(@D) $(TRACKER_DEPTH) $(THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cmp $(@D)/cfu.v $(FLOW_NETLIST) || { echo "nswp: release 1.0's build by unit differs from its netlist"; exit 1; }
+
+# The synthesised netlist of release 1.1: the units that the patch changes,
+# and the top, from the patched build, the others as release 1.0 built them.
+# The synthesis builds units in place with the timing of the whole, so the
+# patched build differs in every unit, and sign-off's equivalence solver left
+# two parity trees of the unchanged queue state undecided against it.
+$(NSWP_SYNTH): $(NSWP_NETLIST) $(NSWP_RELEASED)/cfu_units.v scripts/compose_units.py
+	@mkdir -p $(@D)
+	python3 scripts/compose_units.py $(NSWP_RELEASED)/cfu_units.v $(NSWP_FLOW)/synth/cfu_units.v $@ --keep $(NSWP_KEPT)
 
 # -----------------------------------------------------------------------------
 # Start: release 1.0's routed database
@@ -44,7 +81,6 @@ nswp-synth: nswp-source
 
 NSWP_RESULTS := $(NSWP_DIR)/results
 NSWP_REPORTS := $(NSWP_DIR)/reports
-NSWP_STAMPS  := $(NSWP_DIR)/stamps
 NSWP_RUN     := FLOW_RESULTS=$(NSWP_RESULTS) FLOW_REPORTS=$(NSWP_REPORTS) FLOW_HOOKS=$(LAYOUT_HOOKS)
 NSWP_LIBS    := $(foreach group,AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
                   SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)) \

@@ -201,7 +201,7 @@ add_cell AND4x1_ASAP7_75t_L nswp_write_class_and [list \
 set write_open [new_net nswp_write_open]
 add_cell NAND2x1_ASAP7_75t_L nswp_namespace_ok_nand [list A $write_checked B $ns_ok Y $write_open]
 set protect_fail [new_net nswp_protect_fail]
-add_cell NOR2x1_ASAP7_75t_L nswp_protect_fail_nor [list A $write_open B $protect_qn Y $protect_fail]
+add_cell NOR2x2_ASAP7_75t_L nswp_protect_fail_nor [list A $write_open B $protect_qn Y $protect_fail]
 set protect_pass [new_net nswp_protect_pass]
 add_cell INVx1_ASAP7_75t_L nswp_protect_pass_inv [list A $protect_fail Y $protect_pass]
 
@@ -269,6 +269,32 @@ puts "nswp: [llength $new_cells] cells added, [llength $removed_cells] removed, 
 # Placement
 # -----------------------------------------------------------------------------
 
+# Each new gate moves to the centre of every pin on its nets, now that all
+# of them are joined. The failure term reaches CX1, split and parse, and
+# placed by its inputs alone it drove 90 um of wire at 0.34 ns of slew.
+proc centre_of_nets {cell} {
+    set xs {}
+    set ys {}
+    foreach term [$cell getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $cell} continue
+            lassign [$other getAvgXY] ok x y
+            if {!$ok} continue
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+foreach round {1 2} {
+    foreach cell $new_cells {
+        if {[string match SDFH* [[$cell getMaster] getName]]} continue
+        $cell setLocation {*}[centre_of_nets $cell]
+    }
+}
+
 # Fill goes, and every start cell is locked, so that legalization moves only
 # the new cells. Each new cell keeps one free site on each side, whatever its
 # pin count, so that none abuts a locked cell's padding.
@@ -288,7 +314,8 @@ proc legalize_new {} {
     dict for {name status} $statuses { [$block findInst $name] setPlacementStatus $status }
 }
 
-# Start cells whose master or place differ, after each step
+# Start cells whose master or place differ, after each step. Fill is placed
+# again by position and is not counted.
 proc start_changes {} {
     global block start
     set resized {}
@@ -297,8 +324,9 @@ proc start_changes {} {
     dict for {name record} $start {
         lassign $record master place
         set inst [$block findInst $name]
+        if {[string match FILLER* $master]} continue
         if {$inst eq "NULL"} {
-            if {![string match FILLER* $master]} { lappend removed $name }
+            lappend removed $name
             continue
         }
         if {[[$inst getMaster] getName] ne $master} { lappend resized $name }

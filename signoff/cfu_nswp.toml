@@ -10,7 +10,7 @@ design  = "eco/nswp/design.json"
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/nswp/flow/synth/cfu.v"
+synth = "build/nswp/synth/cfu.v"
 def   = "build/nswp/results/final.def"
 gds   = "build/nswp/results/final.gds"
 
