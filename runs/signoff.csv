@@ -15,3 +15,19 @@ cfu,setup_slack_ns,0.078738
 cfu,synth_cells,37866
 cfu,timed_endpoints,35854
 cfu,wire_length_um,464343
+cfu_nswp,bench_cycles_per_command,7.5385
+cfu_nswp,bench_idle_issue_cycles,8
+cfu_nswp,bench_reissue_gap_cycles,10
+cfu_nswp,cell_area_um2,6492.34
+cfu_nswp,core_area_um2,35777.6
+cfu_nswp,die_area_um2,36279.7
+cfu_nswp,excepted_endpoints,336
+cfu_nswp,exceptions,14
+cfu_nswp,hold_slack_ns,0.010461
+cfu_nswp,max_delays_ns,11.25
+cfu_nswp,period_ns,1.25
+cfu_nswp,power_mw,47.6483
+cfu_nswp,setup_slack_ns,0.078738
+cfu_nswp,synth_cells,38198
+cfu_nswp,timed_endpoints,35862
+cfu_nswp,wire_length_um,464850
