@@ -16,7 +16,8 @@ and reported only faults it could show with a failing case. The passes
 covered ordinary operation (O), limits, errors and mode changes (L), and
 budgets (B). A second review of the revised specification took the cases
 where two requests meet on one queue, entry or handshake (R2). Every fix
-below is part of the specification.
+below is part of the specification. The change of release 1.1 and the ECO
+that builds it were reviewed by reading (E, section 4).
 
 2 Findings
 ==========
@@ -85,8 +86,10 @@ are those of the testbench unless stated otherwise.
      - Staged reads win and ``axi_rready`` is low in those cycles (section
        4.2).
      - Random runs, test staging_burst_phase: 32 bursts returned
-       newest first, drained at no more than 2 cycles a command, one more
-       for each further sub-request, plus 24.
+       newest first, drained within the bound of section 4.2. Release 1.0's
+       bench leaves the context-write waits out of that bound and fails at
+       some seeds beyond its own two (project README, Open items). Release
+       1.1's bench counts them.
    * - L1
      - A command holding tag 5 waits in the FTL across a core reset. Tag 5 is
        given to a new command, and the FTL runs the old command with the new
@@ -261,3 +264,78 @@ passed the CI flow check, the floorplan check, the equivalence check and the
 early sign-off run. The first clock trees were built and routing was tried
 (Run 002: first clock trees and routes), but no route has closed, so no
 extraction, sign-off timing or IR drop has run.
+
+4 Release 1.1
+=============
+
+The change of release 1.1 (namespace write protection) and the ECO
+``nswp`` that splices it into release 1.0's layout (CFU specification,
+section 13) were reviewed by reading the RTL patch, the splice script and
+the ECO's sign-off configuration. Each finding is listed with a failing
+case, as in section 2, and sections are those of the CFU specification.
+Runs are those of release 1.1's testbench unless stated otherwise, and
+Run 011 is the ECO run.
+
+.. list-table:: Findings on release 1.1
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Firmware protects namespace index 0, and a Write to NSID 1 still
+       passes with status 00h. A patch made by copying the cones of the
+       changed registers never drives NS write-data bit 98 or CX1
+       write-data bit 90 (status bit 5). Both are constants in release 1.0
+       and are macro inputs, not registers, so the sign-off's ``equiv`` and
+       ``rtl`` checks fail on them. The same rule also copies the whole
+       cones of split's LBA and count registers, hundreds of sized and
+       repaired cells.
+     - High
+     - The patch is found by comparing the synthesized netlists at every
+       compare point, macro inputs included, and only the new terms are
+       spliced (sections 13.3 and 13.4).
+     - Errors run, test errors_protect (Write and Write Zeroes fail with
+       20h, Read and Flush pass, behind the opcode, field and namespace
+       checks and ahead of the range check, each status read from the
+       context). Config run, tests config_protect and config_protect_stall
+       (protection set and cleared by writes of the whole entry, also
+       while commands wait in parse). Context run, writes to a protected
+       namespace read back with status 20h. reset_core run, protection
+       gone after the scrub. Random runs, one of four namespaces or none
+       protected. Run 011: ``equiv`` and ``rtl`` on the ECO
+       netlist, and the ECO's size report.
+   * - E2
+     - The ``[frozen]`` placement check fails on start cells that are
+       removed or moved. The splice frees tie cells, and a start cell that
+       is resized and moved into a gap counts as moved.
+     - High
+     - Start cells are resized only in place, and every removed or
+       resized start cell is listed under the ``[frozen]`` exceptions with
+       its reason (section 13.4).
+     - Run 011, the ``frozen`` check of the ECO's sign-off configuration.
+   * - E3
+     - With every start cell locked, a new gate is legalized against a
+       padded scan flop, and the rule report counts a padding violation,
+       as the first ECO of Run 006 did at three flops.
+     - High
+     - Every new or resized cell keeps one free site on each side during
+       the ECO's legalization (section 13.4).
+     - Run 011, the rule report on the ECO layout, which allows no padding
+       violation.
+   * - E4
+     - A new flop stitched into a chain by location breaks the clock-tree
+       order of Run 009, where neighbours under different branches of the
+       tree missed shift hold at FF by up to 15.6 ps before repair. The
+       chain's length and polarity also change without the hand-off notes
+       saying so.
+     - Medium
+     - The new flop hangs on the leaf buffer of a neighbouring stage flop
+       and is stitched next to a flop on that leaf. The chain table of the
+       integration notes gives the new length and polarity (section 13.5).
+     - Run 011: the scan shift simulation of the ECO netlist through every
+       chain, and shift hold at FF in the full sign-off of the ECO's
+       configuration. The chain table of CFU block integration, section 7.

@@ -16,12 +16,21 @@ macros in a staircase, the standard cells of ten units between them, and
 specification and CFU ports, registers and ordering, and the data needed to
 place, connect, clock, reset, test and power it are given here.
 
-Every figure names the run that made it. The figures in this document come
-from Run 009: scan chains in clock-tree order, whose layout was built by the
-flow of commit ``1eddbe3`` and passed the full sign-off. They are kept in
-tables so that a later run can replace them row by row. Where a table draws
-on a report that the run record does not quote, the table's title or source
-column names that report.
+The block is handed over in two releases. Release 1.0 is the signed-off
+block (Run 010: release 1.0), whose layout is that of Run 009. Release 1.1
+adds write protection of namespaces, and is built by the ECO ``nswp`` on the
+routed layout of release 1.0 (CFU specification, section 13). The ECO keeps
+release 1.0's outline, macros, tracks, pins, clock tree, power grid, port
+budgets and resets, so the data of sections 1 to 6 and 8.1 hold for both
+releases. At the chip, release 1.1 differs in scan chain 5 (section 7), in
+its measured figures and in its views (section 9.4).
+
+Every figure names the run that made it. Unless a row or a sentence names
+release 1.1, the figures in this document are release 1.0's and come from
+Run 009: scan chains in clock-tree order, whose layout was built by the flow
+of commit ``1eddbe3`` and passed the full sign-off. They are kept in tables
+so that a later run can replace them row by row or add rows of its own. Where a table draws on a report that the run record does not quote,
+the table's title or source column names that report.
 
 .. figure:: images/cfu_layout.png
    :width: 100%
@@ -29,7 +38,8 @@ column names that report.
    Final layout of Run 009: macros by role, standard cells by unit, and the
    pin groups on the die edge.
 
-The outline and contents of the block are listed below.
+The outline and contents of the block are listed below, with the cell
+counts and utilization of release 1.0.
 
 .. table:: Outline
 
@@ -240,7 +250,7 @@ interface registers should arrive with that mean. The sign-off reads the
 arrival at every register clock pin, and its figures are the same in func
 and shift mode.
 
-.. table:: Register clock arrival in ps, sign-off timing tables of Run 009
+.. table:: Register clock arrival in ps, release 1.0, sign-off timing tables of Run 009
 
    ========  ======  =====  ========  ========  =====
    Clock     Corner  Mean   Earliest  Latest    Skew
@@ -259,7 +269,7 @@ it, within the 0 to 20 ps of CFU specification, section 9.6. The report
 gives the latest arrival on the late, derated edge, and the skew between the
 middles of the early and late arrivals, at the slow and fast corners.
 
-.. table:: Clock arrival with the macros in ps, clock report of Run 009
+.. table:: Clock arrival with the macros in ps, release 1.0, clock report of Run 009
 
    ========  ======  ======  =====
    Clock     Corner  Latest  Skew
@@ -270,11 +280,11 @@ middles of the early and late arrivals, at the slow and fast corners.
    apb_clk   FF      49.8    3.5
    ========  ======  ======  =====
 
-The registers at the ports stand close to the mean. The sign-off finds the
-farthest of the 904 ``core_clk`` port registers 7.5 ps from the mean at SS,
-6.2 ps at TT and 6.7 ps at FF, and the farthest of the 82 ``apb_clk`` port
-registers 2.7 ps, 2.2 ps and 2.0 ps from it (Run 009, func mode). Clock slew
-is 30.3 ps at TT (Run 009).
+The registers at the ports stand close to the mean. In release 1.0 the
+sign-off finds the farthest of the 904 ``core_clk`` port registers 7.5 ps
+from the mean at SS, 6.2 ps at TT and 6.7 ps at FF, and the farthest of the
+82 ``apb_clk`` port registers 2.7 ps, 2.2 ps and 2.0 ps from it (Run 009,
+func mode). Clock slew is 30.3 ps at TT (Run 009).
 
 5 Port budgets
 ==============
@@ -322,10 +332,10 @@ checked. Paths between ``core_clk`` and ``apb_clk`` are held to one core
 period (1.25 ns) either way, without clock latency and with hold not
 checked.
 
-The port paths of Run 009 leave the slack below, read from the sign-off
-report on the worst port path at each corner.
+The port paths of release 1.0 (Run 009) leave the slack below, read from the
+sign-off report on the worst port path at each corner.
 
-.. table:: Port path slack, func, Run 009
+.. table:: Port path slack, func, release 1.0, Run 009
 
    ======================  ========  ========  ========  =============================
    Check                   SS        TT        FF        Worst port
@@ -334,12 +344,12 @@ report on the worst port path at each corner.
    Output hold             +65.8     +45.6     +32.8     sr_offset[3]
    ======================  ========  ========  ========  =============================
 
-The worst slack over all paths of the block is given below. At SS the worst
+The worst slack over all paths of release 1.0 is given below. At SS the worst
 setup path ends at an SRAM data input (``u_qstate.u_bank3.u_macro``), so it
 rests on the macro's typical view. At TT and FF it starts at
 ``axi_arready``.
 
-.. table:: Slack over all paths, func, Run 009
+.. table:: Slack over all paths, func, release 1.0, Run 009
 
    ======================  ========  ========  ========
    Check                   SS        TT        FF
@@ -430,23 +440,30 @@ chains are cut from a walk of the clock tree, by clock gate after placement
 and again by leaf buffer after clock tree synthesis, so that neighbours in a
 chain share most of their clock path (CFU specification, section 8.5). The
 scan flop has only an inverted output, so a chain with an odd number of
-flops inverts. The 8,111 scan flops of the final netlist are shared out as
-below.
+flops inverts. The 8,111 scan flops of release 1.0's final netlist and the
+8,112 of release 1.1's are shared out as below.
 
-.. table:: Scan chains, scan chain report of Run 009
+.. table:: Scan chains, scan chain reports of Run 009 (release 1.0) and Run 011 (release 1.1)
 
-   =====  ========  ======  =======
-   Chain  Clock     Flops   Inverts
-   =====  ========  ======  =======
-   0      core_clk  1,146   no
-   1      core_clk  1,146   no
-   2      core_clk  1,146   no
-   3      core_clk  1,146   no
-   4      core_clk  1,146   no
-   5      core_clk  1,146   no
-   6      core_clk  1,145   yes
-   7      apb_clk   90      no
-   =====  ========  ======  =======
+   =====  ========  ===========  ===========  ===========  ===========
+   Chain  Clock     Flops 1.0    Inverts 1.0  Flops 1.1    Inverts 1.1
+   =====  ========  ===========  ===========  ===========  ===========
+   0      core_clk  1,146        no           1,146        no
+   1      core_clk  1,146        no           1,146        no
+   2      core_clk  1,146        no           1,146        no
+   3      core_clk  1,146        no           1,146        no
+   4      core_clk  1,146        no           1,146        no
+   5      core_clk  1,146        no           1,147        yes
+   6      core_clk  1,145        yes          1,145        yes
+   7      apb_clk   90           no           90           no
+   =====  ========  ===========  ===========  ===========  ===========
+
+Release 1.1's stage register ``u_parse.stage_write_protect`` hangs on the
+leaf buffer of ``u_parse.stage_func[4]`` and sits in chain 5 between that
+flop and ``u_parse.stage_func[3]`` (CFU specification, section 13.5). Chain
+5 is therefore one flop longer in release 1.1, and its polarity from
+``scan_in[5]`` to ``scan_out[5]`` flips. The other chains are the same in
+both releases. Scan patterns made for one release do not fit the other.
 
 Shift needs ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns.
 ``scan_en`` also enables every clock gate, and ``scan_mode`` bypasses the
@@ -455,7 +472,7 @@ last flop and ``scan_mode``, placed at the pin, so every ``scan_out`` is 0 in
 functional mode, where the last flop may hold an unknown value. Shift timing
 and the shift simulation of the final netlist are given below.
 
-.. table:: Scan shift results
+.. table:: Scan shift results, release 1.0
 
    ==========================================  =======================  ==============
    Figure                                      Value                    Source
@@ -492,10 +509,11 @@ map needs its own analysis.
 8.2 Drop and power figures
 --------------------------
 
-The drop and power figures of Run 009 are listed below. The supply is
-0.7 V at TT, and the limit of the drop is 3% of it on each rail (21 mV).
+The drop and power figures of release 1.0 (Run 009) are listed below. The
+supply is 0.7 V at TT, and the limit of the drop is 3% of it on each rail
+(21 mV).
 
-.. table:: Drop and power, Run 009
+.. table:: Drop and power, release 1.0, Run 009
 
    ==============================  =================================  ================
    Figure                          Value                              Source
@@ -521,8 +539,9 @@ with the power of the SRAM it uses.
 9.1 Views
 ---------
 
-The views of the block are listed below. All are written from the final
-layout of the run that signs it off, here Run 009.
+The views of the block are listed below. Each release has its own set,
+written from its own final layout (section 9.4). Those of release 1.0 come
+from the layout of Run 009.
 
 .. table:: Views
 
@@ -611,6 +630,10 @@ rebuilt views with the committed ones. In Run 009 the LEF was equal and no
 Liberty entry differed. The GDS, netlist, parasitics and SDC files are
 rebuilt by make and not committed.
 
+``make nswp-views`` builds and checks the views of release 1.1 in the same
+way from the ECO's final layout, and ``make nswp-copy-views`` copies its LEF
+and Liberty models to ``views/release-1.1``.
+
 9.3 Models against the block
 ----------------------------
 
@@ -632,7 +655,7 @@ stricter by at most 25 ps. A positive difference makes the model stricter
 for setup, hold and the latest output, and a negative one for the earliest
 output. Named paths of each interface are listed below.
 
-.. table:: Timing model against flat timing in ps, view check of Run 009
+.. table:: Timing model against flat timing in ps, release 1.0, view check of Run 009
 
    ===========  ===============  ========================  ========  ========  ========  ========  ========  ========
    Interface    Port             Arc                       SS model  SS flat   SS diff.  FF model  FF flat   FF diff.
@@ -664,11 +687,37 @@ FF. These lie in the safe direction, because the model asks the chip for
 more hold than the block needs. The model writer finds shorter data delays
 on these hold paths than flat timing does.
 
+9.4 Views of each release
+-------------------------
+
+The views of the two releases are built from different layouts and kept
+apart, as below.
+
+.. table:: Views of each release
+
+   =========================  ==================================  ==================================
+   Item                       Release 1.0                         Release 1.1
+   =========================  ==================================  ==================================
+   Final layout               Run 009's, rebuilt by make and      ECO ``nswp`` on the final layout
+                              checked against its released        of release 1.0 (Run 011)
+                              checksum
+   Built and checked by       ``make views``                      ``make nswp-views``
+   Build folder               ``build/backend/views``             ``build/nswp/views``
+   Committed LEF and Liberty  ``views/``                          ``views/release-1.1``
+   Sign-off configuration     ``signoff/cfu.toml``                ``signoff/cfu_nswp.toml``
+   =========================  ==================================  ==================================
+
+The netlist, parasitics, timing models and GDS of one release do not
+describe the other, so the chip must take every view of the block from the
+same release, together with its scan chain table (section 7).
+
 10 Not checked
 ==============
 
 The items below were not checked, or were checked only in part, for the
-layout of Run 009. Each leaves work for the chip team.
+layout of release 1.0 (Run 009). Each leaves work for the chip team.
+Release 1.1 is checked by the same sign-off and own scripts, so the same
+items are left open for it.
 
 .. table:: Not checked
 

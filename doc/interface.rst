@@ -22,6 +22,10 @@ A sender holds its payload and valid until the transfer. All ports are
 registered at the block edge except ``ctx_req_valid`` and ``ctx_req_tag``
 (section 6).
 
+This document covers releases 1.0 and 1.1. Release 1.1 adds write
+protection of namespaces (sections 4.1 and 5), and a rule that names no
+release holds for both.
+
 2 Ports
 =======
 
@@ -216,9 +220,17 @@ Parse takes one command every two cycles and checks, in this order:
    FUSE (DW0 bits 9:8) or PSDT (DW0 bits 15:14) not zero  02h     Invalid Field in Command
    NSID 0 or above 256, namespace not valid, or not       0Bh     Invalid Namespace or Format
    attached to the queue's function
+   Write (01h) or Write Zeroes (08h), namespace           20h     Namespace is Write Protected
+   write protected (release 1.1 only)
    SLBA + NLB + 1 above NSZE, formed in 65 bits           80h     LBA Out of Range
    (not for Flush)
    =====================================================  ======  ============================
+
+A command takes the status of the first check it fails, so the order is
+01h, 02h, 0Bh, 20h, 80h, and 00h for a command that passes every check.
+Read and Flush pass the write-protection check. Release 1.0 has no such
+check. It ignores ``NS_CMD`` bit 10, so a Write or Write Zeroes passes
+whatever software writes there.
 
 NLB is DW12 bits 15:0 (zero-based), SLBA DW11:DW10, NSID DW1, CID DW0 bits
 31:16, PRP1 DW7:DW6 and PRP2 DW9:DW8.
@@ -313,7 +325,8 @@ nothing and reads 0. Bits not listed read 0 and ignore writes.
    080h    NS_SIZE_LO           RW    0000_0000h   31:0 NSZE bits 31:0
    084h    NS_SIZE_HI           RW    0000_0000h   31:0 NSZE bits 63:32
    088h    NS_FUNCTIONS         RW    0000_0000h   31:0 attached functions, bit f for function f
-   08Ch    NS_CMD               WO    .            7:0 namespace index (NSID - 1), 8 FORMAT_4K, 9 VALID
+   08Ch    NS_CMD               WO    .            7:0 namespace index (NSID - 1), 8 FORMAT_4K, 9 VALID,
+                                                   10 WRITE_PROTECT (release 1.1)
    ======  ===================  ====  ===========  ==========================================================
 
 Register behaviour:
@@ -330,7 +343,11 @@ Register behaviour:
 * A write to ``NS_CMD`` writes namespace entry ``index`` from ``NS_SIZE_LO``,
   ``NS_SIZE_HI``, ``NS_FUNCTIONS`` and its own bits, and its APB transfer ends
   when the entry has been written. A command checked after that transfer uses
-  the new entry. Namespaces are not read back.
+  the new entry, and a command stalled in parse's command register uses what
+  it reads when it moves on. Namespaces are not read back. In release 1.1,
+  WRITE_PROTECT is written with the rest of the entry, so software changes a
+  namespace's protection by writing its whole entry again. Release 1.0
+  ignores bit 10 and stores it as zero.
 * ``ECC_INJECT`` flips bit A and bit B (0 to 127) of the next queue word
   written to any bank, when their enables are set; the enables then clear.
   One flipped bit is corrected on the next read of that word, written back,
@@ -373,7 +390,8 @@ two-flop synchronizer to become a synchronous reset of its domain. In
    core_rst_n  32 core_clk cycles    Clears the core domain, then scrubs the queue banks
                (40 ns)               and namespace table for 256 cycles, frees every tag,
                                      deletes every queue and namespace, and returns every
-                                     register to its reset value.
+                                     register to its reset value. In release 1.1 the scrub
+                                     also clears the write protection of every namespace.
    apb_rst_n   4 apb_clk cycles      Returns the APB slave and its side of the handshake
                (40 ns)               to idle. Core registers, queues and namespaces keep
                                      their values.
@@ -443,7 +461,8 @@ is given below.
                                                waited one cycle.
    Tag return and allocation of one tag        The tag is free from the cycle after the return.
    Namespace write and lookup                  A command whose lookup starts after the NS_CMD transfer ends uses the
-                                               new entry; one in parse during the write may use either.
+                                               new entry; one in parse during the write may use either. In release
+                                               1.1 this holds for WRITE_PROTECT as for every field.
    Weight or burst write during arbitration    Weights at the next credit load of each class; burst at the next pick.
    Staged read and R beats                     The staged read wins; axi_rready is low in those cycles.
    Read error and younger staged commands      Section 3.4: older commands delivered, the failed burst from its bad

@@ -47,7 +47,8 @@ hold repair, gave the counts in the last column (Run 001: first placement).
    u_stage    cfu_stage       R intake, tracker state, 128 command      SG0, SG1   6,000    14,106
                               slots, age matrix, bypass to parse
    u_parse    cfu_parse       Command register, field and namespace     NS         7,000    1,906
-                              checks, LBA range
+                              checks, LBA range, write protection
+                              (release 1.1)
    u_split    cfu_split       MU split, sub-request port                .          4,500    1,109
    u_ctx      cfu_ctx         Tag free map, context write and read      CX0, CX1   5,000    2,335
                               port, tag return
@@ -182,6 +183,32 @@ one-cycle event pulses with their data.
 
 ``core_ready`` is ``scrub_done`` and ``ns_scrub_done`` together. The register
 file and the APB slave are joined by the handshake of section 8.3.
+
+1.3 Releases
+------------
+
+Release 1.0 is the signed-off block (Run 010: release 1.0), whose layout is
+that of Run 009. Release 1.1 adds write protection of namespaces and is
+built by the ECO ``nswp`` on the routed layout of release 1.0 (section 13).
+The two releases differ as below.
+
+.. table:: Releases
+
+   =======  ==========================================  ==============================================
+   Release  Function                                    Build
+   =======  ==========================================  ==============================================
+   1.0      Fetch, checks and split of sections 2 to    RTL and testbench as frozen, synthesized and
+            8, without write protection                 laid out by the flow, final DEF checked
+                                                        against its released checksum
+   1.1      Release 1.0 with namespace write            Patches of the RTL and testbench, spliced
+            protection (sections 5 and 7.4,             into the final layout of release 1.0 by the
+            ``NS_CMD`` bit 10)                          ECO ``nswp`` (section 13)
+   =======  ==========================================  ==============================================
+
+Ports, pins, clocks, budgets, outline, floorplan and every register but
+``NS_CMD`` are the same in both releases. A statement that names no release
+holds for both. The figures of sections 1 to 12 come from the runs that
+built release 1.0, each named where it is given.
 
 2 State loop
 ============
@@ -403,6 +430,32 @@ staging later. A read of a staged
 command wins over R beats, and ``axi_rready`` is low in those cycles, so
 parse still takes one command every two cycles.
 
+A staged read uses both macros in its first two cycles and lands in the
+command register in its third. It starts only while at most one command
+waits in the command register or in a later read stage. A read that lands
+while the command register still holds a command that parse has not taken
+is dropped, and the command is read again from the start. The new read can
+start in the next cycle and lands three cycles later, so a single cycle in
+which parse does not take its command, such as a context write that waits
+behind a context read (section 5), can hold a staged command back about
+4 cycles. No later read is in flight behind a dropped one, so the order of
+commands is kept. Both releases behave so.
+
+The staging check of the random runs returns 32 staged bursts newest first
+and bounds the time from the last R beat to the first sub-request of the
+last command. Each command may take 2 cycles, because parse takes one every
+two cycles and split needs an idle cycle before the next context write. Each
+further sub-request of an earlier command adds 1 cycle, and so does each
+context write that waited behind a context read before the last command
+left (each such wait drops ``ctx_req_ready`` for one cycle). The bound adds
+24 cycles, which cover the refill after the last beat (port register,
+staged read, both parse stages, context write and split load, 10 cycles)
+and staged reads that are dropped and started again. Release 1.0's
+testbench leaves the waits out of its bound, so its check fails at some
+seeds although the design meets this section, as the trace of seed 117
+shows. Its check is kept unchanged, and the seeds are listed in the project
+README under Open items. Release 1.1's testbench counts the waits.
+
 4.3 Read errors
 ---------------
 
@@ -442,16 +495,29 @@ the order of CFU ports, registers and ordering, section 4.1, in two stages.
    ========  ===================================================================
    Command   NS row read, SLBA + NLB + 1 formed into a 65-bit register. In the
    register  next cycle the namespace's valid and function bits and the low 32
-             bits of the range compare are checked.
-   Checked   High 33 bits of the compare with the low result as carry, status
-             formed. The command waits here for its tag and context write.
+             bits of the range compare are checked. Release 1.1 registers the
+             namespace's ``write_protect`` bit with these results.
+   Checked   High 33 bits of the compare with the low result as carry, and in
+             release 1.1 the write-protection term beside it, status formed.
+             The command waits here for its tag and context write.
    ========  ===================================================================
 
 A carry out of 64 bits is out of range. Flush passes the namespace checks
 like any command and skips only the range check. A command that stalls in
-the command register reads NS again in every cycle, so it uses fresh data
-when it moves on. A namespace write wins the NS port over a lookup, which is
-retried in the next cycle.
+the command register reads NS again in every cycle, so it uses fresh data,
+``write_protect`` included, when it moves on. A namespace write wins the NS
+port over a lookup, which is retried in the next cycle.
+
+Release 1.1 adds the write-protection check, after the namespace check and
+ahead of the range check. A Write (01h) or Write Zeroes (08h) fails it with
+status 20h when its namespace is valid, attached to the queue's function
+and has ``write_protect`` set. Read and Flush pass it. The bit is held in
+the stage register ``stage_write_protect``, which loads with the other
+stage registers through the checked stage's clock gate. The term is formed
+in the checked stage from that register and the opcode, so the path from
+the NS macro's read data ends at the register. Release 1.0 has no such
+check, ignores ``NS_CMD`` bit 10 and keeps bit 98 of every namespace word
+at zero.
 
 The lowest free tag of a 256-bit free map is held ready in a register. The
 context write to CX0 and CX1, the tag allocation and the load of split take
@@ -514,7 +580,9 @@ register still full is read from staging, which takes three cycles and holds
 entry's last command is read from staging. It is 10 cycles when the command
 before it is read from staging as well and that read holds the beat with
 RLAST in the port register for two cycles. A longer stall of parse delays the
-release by as much.
+release by at least as much. When a staged read lands during the stall, it
+is dropped and started again (section 4.2), so the command also waits for
+the whole new read, and a stall of a single cycle can cost about 4.
 
 The 7.50 bound needs zero turnaround, which registered ports cannot give, and
 the limit of 7.55 leaves a mean turnaround of 6.4 cycles. The workload run
@@ -645,15 +713,20 @@ NS row k holds namespace index k (NSID k + 1).
 
 .. table:: Namespace word
 
-   =======  ==========  ============================================
-   Bits     Field       Content
-   =======  ==========  ============================================
-   63:0     nsze        Size in LBAs
-   64       format_4k   0 for 512-byte LBAs, 1 for 4 KiB
-   96:65    functions   Bit f set when function f is attached
-   97       valid       Namespace exists
-   127:98   .           Zero
-   =======  ==========  ============================================
+   =======  =============  ===============================================
+   Bits     Field          Content
+   =======  =============  ===============================================
+   63:0     nsze           Size in LBAs
+   64       format_4k      0 for 512-byte LBAs, 1 for 4 KiB
+   96:65    functions      Bit f set when function f is attached
+   97       valid          Namespace exists
+   98       write_protect  Write and Write Zeroes fail with status 20h
+                           (release 1.1). Zero in release 1.0
+   127:99   .              Zero
+   =======  =============  ===============================================
+
+``NS_CMD`` writes the whole word of one namespace, so firmware changes a
+namespace's protection by writing its entry again with every field.
 
 7.5 Context and staging rows
 ----------------------------
@@ -682,7 +755,8 @@ the command.
 ------------------------
 
 After a core reset the unit writes every row of QB0 to QB3 and NS with the
-all-zero word, 256 cycles, before any port becomes ready. A single-bit error
+all-zero word, 256 cycles, before any port becomes ready. In release 1.1
+this also clears ``write_protect`` of every namespace. A single-bit error
 is corrected, written back by the RMW, counted and logged. Link-only reads
 of the delete walk use the corrected link but write nothing back, and report
 no single-bit error. A double-bit error in any read, walk reads included, is
@@ -845,6 +919,8 @@ to 6 share the 8,019 ``core_clk`` flops, about 1,146 each. No chain passes
 between the clocks, because shift mode has no hold check between them and
 the chains carry no lockup latch. Chain 7 is therefore not balanced with the
 others. The scan flop has only an inverted output, so the chains invert.
+Release 1.1 adds one scan flop to chain 5, in the chain's clock-tree order
+(section 13.5).
 
 9 Floorplan and clocking
 ========================
@@ -1038,6 +1114,10 @@ uncertainty. Rows that include macro timing are estimates.
                                                                                          - 40 = 5,960
    =========================  ===============================================  ========  =========
 
+Release 1.1 adds the write-protection term to the checked stage of the
+namespace check, beside the high half of the range compare (section 5), and
+keeps every budget of the table.
+
 The first placement, with ideal clocks, 5% OCV and 10% on the macros, met
 the period at SS with +98 ps of slack (Run 001: first placement). Its worst
 path is the update and encode path into a bank's write data (head
@@ -1162,3 +1242,198 @@ others.
 * Neither model covers urgent priority and WRR credits, APB accesses, the
   reset scrub, SEC-DED, resets, tags or the context port. These are left to
   the testbench.
+
+13 Release 1.1 and ECO nswp
+===========================
+
+13.1 Change
+-----------
+
+Release 1.1 adds write protection of namespaces. The namespace word gains
+``write_protect`` at bit 98 (section 7.4), which ``NS_CMD`` bit 10 writes
+with the rest of the entry. Parse fails a Write or Write Zeroes to a
+protected namespace with status 20h, Namespace is Write Protected, an NVMe
+generic command status, after the namespace check and ahead of the range
+check (section 5). The failed command is handled like any other. It gives
+one sub-request with ``sr_status`` 20h, takes a tag, and its context holds
+its fields as fetched with 20h in the status field (CX1 bits 92:85). The
+RTL changes as below.
+
+.. table:: RTL change of release 1.1
+
+   ===========  ====================================================================
+   Module       Change
+   ===========  ====================================================================
+   cfu_pkg      ``ns_word_t`` gains ``write_protect`` at bit 98, and
+                ``SC_NS_PROTECTED`` = 20h is added
+   cfu_regs     ``ns_wr_word.write_protect`` is driven from ``NS_CMD`` data bit 10
+   cfu_parse    Stage register ``stage_write_protect`` on the checked stage's clock
+                gate, and the status term between 0Bh and 80h
+   ===========  ====================================================================
+
+Ports, pins, the other registers, clocks, budgets, outline and floorplan
+are those of release 1.0.
+
+13.2 Sources and build
+----------------------
+
+Release 1.0's RTL, testbench and flow scripts stay as they are. Make
+therefore still builds release 1.0, and checks its final DEF against the
+released checksum in ``eco/nswp/release-1.0.sha256`` before the ECO starts
+from it. The changes of release 1.1 are patches under ``eco/nswp/``, which
+make applies to a copy of the RTL and testbench in ``build/nswp/src`` each
+time a source or a patch changes. The patches are listed below.
+
+.. table:: Patches of release 1.1
+
+   ====================  ==============================================================
+   Patch                 Content
+   ====================  ==============================================================
+   rtl.patch             RTL change of section 13.1
+   tb.patch              Reference model and tests of write protection
+   tb_staging.patch      Staging bound with the context-write waits (section 4.2)
+   ====================  ==============================================================
+
+``eco/nswp/design.json`` names the patched copy. Release 1.1 is signed off
+by ``signoff/cfu_nswp.toml``, which takes the same locked limits, holds a
+``[frozen]`` table against release 1.0's final DEF, and sets goals of its
+own on the size of the ECO. The files of each release are listed below.
+
+.. table:: Files of each release
+
+   ======================  ============================  ================================
+   Item                    Release 1.0                   Release 1.1
+   ======================  ============================  ================================
+   RTL and testbench       ``rtl/``, ``tb/``             ``build/nswp/src``, patched
+   Design description      ``design.json``               ``eco/nswp/design.json``
+   Sign-off configuration  ``signoff/cfu.toml``          ``signoff/cfu_nswp.toml``
+   Layout                  ``build/backend/results``     ``build/nswp/results``
+   ======================  ============================  ================================
+
+13.3 Finding the patch
+----------------------
+
+The patched RTL is synthesized with the same synthesis script as release
+1.0. The two synthesized netlists are then compared point by point, with
+registers paired by name and every macro input taken as a compare point.
+The new register is cut into an input in both netlists
+(``scripts/cut_registers.py``), so the points that read it are compared
+too. The points that differ are listed below (``make nswp-compare``).
+
+.. table:: Compare points that differ
+
+   ==========================================  ======  ==========================================
+   Point                                       Points  Cause
+   ==========================================  ======  ==========================================
+   CX1 write data bit 92 (status bit 7)        1       80h cleared when the protection check
+                                                       fails
+   CX1 write data bit 90 (status bit 5)        1       20h, constant 0 in release 1.0
+   NS write data bit 98                        1       ``write_protect``, constant 0 in
+                                                       release 1.0
+   Split's ``status`` register, bits 5 and 7   2       As the CX1 bits
+   Split's ``lba`` register                    64      Single-sub-request decision
+   Split's ``remaining`` register              16      Single-sub-request decision
+   Total                                       85
+   ==========================================  ======  ==========================================
+
+The synthesis builds each unit in place with the timing of the whole
+design, so the patched build differs from release 1.0's in every unit, not
+only in those that the patch touches. Its parity trees in the queue state
+are built in another order, and the sign-off command's solver left two of
+their macro inputs undecided against the ECO netlist. The synthesized
+netlist of release 1.1 (``make nswp-synth``) therefore takes the units that
+the patch changes or whose inputs it changes (parse, regs, split and ctx)
+and the top from the patched build, and the six other units from release
+1.0's build. The same script writes both builds by unit as well as flat,
+and make checks that release 1.0's flat netlist is rebuilt byte for byte.
+
+The cones of the changed points are not copied into the layout. Those of
+split's ``lba`` and ``remaining`` registers hold hundreds of the release's
+sized and repaired cells, which a copy would replace. Only the new terms
+are spliced, joined to nets that the release already has.
+
+13.4 Splice
+-----------
+
+The final netlist of release 1.0 is simulated on random vectors against
+terms of the RTL (``scripts/net_signatures.py`` with
+``eco/nswp/terms.txt``). This finds the existing nets that carry the
+single-sub-request decision, the 80h status term and ``NS_CMD`` data bit
+10. The splice (``flow/nswp_eco.tcl``) adds the cells below.
+
+.. table:: Cells added by the splice
+
+   =======================================  ========  ============================================
+   Cell                                     Master    Function
+   =======================================  ========  ============================================
+   ``u_parse.stage_write_protect$_DFF_P_``  SDFHx1    Stage register, NS read data bit 98
+   ``nswp_opcode_high_and``                 AND5x1    Opcode bits 7:4 and 2 clear
+   ``nswp_opcode_low_xor``                  XOR2x1    Opcode bits 3 and 0 differ
+   ``nswp_write_class_and``                 AND4x1    Write or Write Zeroes, fields valid
+   ``nswp_namespace_ok_nand``               NAND2x1   And namespace valid and attached, inverted
+   ``nswp_protect_fail_nor``                NOR2x1    And ``write_protect`` set, check fails
+   ``nswp_protect_pass_inv``                INVx1     Check passes
+   ``nswp_status_range_and``                AND2x2    80h term only where the check passes
+   ``nswp_single_or``                       OR2x2     A failed command is a single sub-request
+   =======================================  ========  ============================================
+
+The opcode terms read the inverted outputs of the stage registers, because
+the scan flop has no other. The AND2 and the OR2 take the place of the
+drivers of the 80h term and of the single-sub-request decision, whose loads
+move to their outputs. The splice also takes the pins below off the tie
+cells that hold them low in release 1.0.
+
+.. table:: Pins rewired by the splice
+
+   =======================================  ===============================  =================================
+   Pin                                      Release 1.0                      Release 1.1
+   =======================================  ===============================  =================================
+   Input of the NS write-data bit 98 gate   Tie cell                         ``NS_CMD`` data bit 10, still 0
+                                                                             during the scrub
+   CX1 write data bit 90                    ``u_ctx.u_cx1.u_macro_2498``     Failure term
+   Split's status bit 5 load gate, two      ``u_split._1732__5``,            Failure term and load enable
+   inputs                                   ``u_split._1732__6``
+   =======================================  ===============================  =================================
+
+Three of these tie cells are then free and are removed, and they are listed
+under the ``[frozen]`` exceptions with the new register. The tie cell at the
+NS gate drives other pins as well and stays. A start cell may be resized
+only in place, and every start cell that is removed or resized is listed
+under those exceptions with its reason. Fill is removed and every
+start cell is locked, so that legalization moves only the new cells, and
+each new cell keeps one free site on each side, whatever its pin count, so
+that none abuts a locked cell's padding. Fill is placed again afterwards,
+and no other start cell moves or is resized.
+
+Only the touched nets are rerouted. They are the nets whose pins the splice
+changes and every net of a new cell. Their wires are destroyed and routed
+again within an incremental global route. Clock trunks and reserved tracks
+are not touched. If the extracted timing misses setup or hold, the flow
+repairs hold only, in at most two rounds, with buffers that are legalized
+and routed like the splice's own cells. Setup is not repaired, because that
+would resize start cells.
+
+13.5 Scan
+---------
+
+The new register hangs on the leaf buffer net
+``clknet_leaf_23_u_parse__0859_`` of ``u_parse.stage_func[4]``, the stage
+register nearest the NS macro's read data bit 98 pin. It enters the scan
+chain between that register and its successor ``u_parse.stage_func[3]``, so
+the chain keeps the clock tree's order of section 8.5. The chain is chain 5.
+It grows by one flop, and because every scan flop inverts, its polarity
+from ``scan_in[5]`` to ``scan_out[5]`` flips. The chain lengths and
+polarities of both releases are given in CFU block integration, section 7.
+
+13.6 Sign-off
+-------------
+
+The ``[frozen]`` table takes release 1.0's final DEF as the start and keeps
+its pins, pin order, outline, placement and clock tree, apart from the
+three removed tie cells and the new register. The ECO's final netlist is
+compared with the patched RTL and with its synthesized netlist, and the
+testbench runs from the patched copy. The own scripts run on the ECO layout
+as on release 1.0's (``make nswp-signoff``). They are the rule report, the
+clock report, the Vt count, the utilization figure, the hold-buffer count,
+the equivalence check of the final netlist, the scan shift through every
+chain and the four-state reset simulation.
