@@ -201,9 +201,9 @@ nswp-hold-report: $(NSWP_RESULTS)/final.def
 	grep -A10 '^hold buffers' $(NSWP_REPORTS)/hold_buffers.txt
 
 # Scan shift through every chain and the reset from unknown state, on the
-# ECO's final netlist
-nswp-dft: $(NSWP_RESULTS)/final.def
-	$(MAKE) --no-print-directory scan-sim scan-rules xsim $(NSWP_DFT)
+# ECO's final netlist and on the patched RTL
+nswp-dft: $(NSWP_RESULTS)/final.def nswp-source
+	$(MAKE) --no-print-directory scan-sim scan-rules xsim $(NSWP_DFT) DESIGN=$(NSWP_DESIGN)
 
 # -----------------------------------------------------------------------------
 # Sign-off of release 1.1
