@@ -22,15 +22,22 @@ adds write protection of namespaces, and is built by the ECO ``nswp`` on the
 routed layout of release 1.0 (CFU specification, section 13). The ECO keeps
 release 1.0's outline, macros, tracks, pins, clock tree, power grid, port
 budgets and resets, so the data of sections 1 to 6 and 8.1 hold for both
-releases. At the chip, release 1.1 differs in scan chain 5 (section 7), in
-its measured figures and in its views (section 9.4).
+releases. The sign-off of release 1.1 found no change to the pins, pin
+order, outline, placement or clock tree of release 1.0 beyond the new
+register and the three tie cells that the ECO removes (Run 011). At the
+chip, release 1.1 differs in scan chain 5 (section 7), in its measured
+figures and in its views (section 9.4).
 
 Every figure names the run that made it. Unless a row or a sentence names
 release 1.1, the figures in this document are release 1.0's and come from
 Run 009: scan chains in clock-tree order, whose layout was built by the flow
-of commit ``1eddbe3`` and passed the full sign-off. They are kept in tables
-so that a later run can replace them row by row or add rows of its own. Where a table draws on a report that the run record does not quote,
-the table's title or source column names that report.
+of commit ``1eddbe3`` and passed the full sign-off. The figures of release
+1.1 come from Run 011: ECO nswp, the full sign-off of the ECO's
+configuration with the own scripts (``make nswp-signoff``), which gave
+SIGNOFF PASS with 30 checks passed. They are kept in tables so that a later
+run can replace them row by row or add rows of its own. Where a table draws
+on a report that the run record does not quote, the table's title or source
+column names that report.
 
 .. figure:: images/cfu_layout.png
    :width: 100%
@@ -39,7 +46,7 @@ the table's title or source column names that report.
    pin groups on the die edge.
 
 The outline and contents of the block are listed below, with the cell
-counts and utilization of release 1.0.
+counts and utilization of both releases.
 
 .. table:: Outline
 
@@ -51,7 +58,10 @@ counts and utilization of release 1.0.
                                 (0.81, 0.54) um
    Utilization                  51.90% at the floorplan, 53.47% final,      Run 009,
                                 padding excluded                            utilization report
+   Utilization, release 1.1     53.48% final, padding excluded              Run 011,
+                                                                            utilization report
    Standard cells               37,866 synthesized, 42,988 placed           Run 009, sign-off
+   Standard cells, release 1.1  38,198 synthesized, 42,994 placed           Run 011, sign-off
    Macros                       9 x ``fakeram_256x128``, 16.72 x 84.0 um,   CFU specification,
                                 2 um halo                                   section 9.2
    Signal routing               M2 to M7, no net above M7                   Run 009, sign-off
@@ -117,6 +127,9 @@ report's count of shapes on them are given below.
    M6     607              y = 0.208 + 0.256 j    0               Run 009
    M7     911              x = 0.208 + 0.256 j    0               Run 009
    =====  ===============  =====================  ==============  =======
+
+The rule report of release 1.1's layout also counts no shape on the
+reserved tracks of either layer (Run 011).
 
 2.2 Placement grid
 ------------------
@@ -263,28 +276,47 @@ and shift mode.
    apb_clk   FF      44.3   42.8      46.3      3.5
    ========  ======  =====  ========  ========  =====
 
-The clock report counts the macro clock pins as well. Each macro's clock
-stands 3.7 to 13.0 ps ahead of the mean arrival at the registers that feed
-it, within the 0 to 20 ps of CFU specification, section 9.6. The report
-gives the latest arrival on the late, derated edge, and the skew between the
-middles of the early and late arrivals, at the slow and fast corners.
+For release 1.1 the sign-off report gives the mean arrival at each corner,
+listed below, and a skew of 27.7 ps for ``core_clk`` at SS (Run 011). The
+means are those of release 1.0.
 
-.. table:: Clock arrival with the macros in ps, release 1.0, clock report of Run 009
+.. table:: Register clock arrival in ps, release 1.1, sign-off report of Run 011
 
-   ========  ======  ======  =====
-   Clock     Corner  Latest  Skew
-   ========  ======  ======  =====
-   core_clk  SS      297.2   32.5
-   core_clk  FF      182.4   22.7
-   apb_clk   SS      83.6    4.7
-   apb_clk   FF      49.8    3.5
-   ========  ======  ======  =====
+   ========  ======  =====
+   Clock     Corner  Mean
+   ========  ======  =====
+   core_clk  SS      259.3
+   core_clk  TT      195.9
+   core_clk  FF      160.2
+   apb_clk   SS      74.6
+   apb_clk   TT      55.4
+   apb_clk   FF      44.3
+   ========  ======  =====
+
+The clock report counts the macro clock pins as well. In both releases
+each macro's clock stands 3.7 to 13.0 ps ahead of the mean arrival at the
+registers that feed it, within the 0 to 20 ps of CFU specification,
+section 9.6. The report gives the latest arrival on the late, derated edge,
+and the skew between the middles of the early and late arrivals, at the
+slow and fast corners.
+
+.. table:: Clock arrival with the macros in ps, clock reports of Run 009 (release 1.0) and Run 011 (release 1.1)
+
+   ========  ======  ===========  ========  ===========  ========
+   Clock     Corner  Latest 1.0   Skew 1.0  Latest 1.1   Skew 1.1
+   ========  ======  ===========  ========  ===========  ========
+   core_clk  SS      297.2        32.5      297.2        32.5
+   core_clk  FF      182.4        22.7      182.4        22.7
+   apb_clk   SS      83.6         4.7       83.6         4.7
+   apb_clk   FF      49.8         3.5       49.8         3.5
+   ========  ======  ===========  ========  ===========  ========
 
 The registers at the ports stand close to the mean. In release 1.0 the
 sign-off finds the farthest of the 904 ``core_clk`` port registers 7.5 ps
 from the mean at SS, 6.2 ps at TT and 6.7 ps at FF, and the farthest of the
 82 ``apb_clk`` port registers 2.7 ps, 2.2 ps and 2.0 ps from it (Run 009,
-func mode). Clock slew is 30.3 ps at TT (Run 009).
+func mode). Release 1.1 gives the same six figures (Run 011). Clock slew is
+30.3 ps at TT in both releases (Run 009, Run 011).
 
 5 Port budgets
 ==============
@@ -358,6 +390,31 @@ rests on the macro's typical view. At TT and FF it starts at
    Hold                    +30.7     +17.7     +10.5
    ======================  ========  ========  ========
 
+The port paths of release 1.1 leave the slack below, from the same report of
+Run 011. The worst ports are those of release 1.0.
+
+.. table:: Port path slack, func, release 1.1, Run 011
+
+   ======================  ========  ========  ========  =============================
+   Check                   SS        TT        FF        Worst port
+   ======================  ========  ========  ========  =============================
+   Output setup            +277.1    +375.2    +434.0    axi_rready
+   Output hold             +65.8     +44.8     +33.7     sr_offset[3]
+   ======================  ========  ========  ========  =============================
+
+The worst slack over all paths of release 1.1 is given below. Its worst
+setup paths are those of release 1.0, into an SRAM data input of
+``u_qstate.u_bank3.u_macro`` at SS and from ``axi_arready`` at TT and FF.
+
+.. table:: Slack over all paths, func, release 1.1, Run 011
+
+   ======================  ========  ========  ========
+   Check                   SS        TT        FF
+   ======================  ========  ========  ========
+   Setup                   +78.7     +256.3    +330.9
+   Hold                    +31.0     +17.7     +10.5
+   ======================  ========  ========  ========
+
 Slack is in ps.
 
 5.2 Shift mode
@@ -393,7 +450,8 @@ from the synchronizers (CFU specification, section 8.2).
 Either reset may be applied alone, and both may be applied together, in
 which case the APB side ends every access with PSLVERR until the core has
 finished its scrub. The testbench applies each alone and both together, on
-the RTL and on the final netlist (Run 009). The AXI bridge, the FTL's
+the RTL and on the final netlist of release 1.0 (Run 009) and on the patched
+RTL and the final netlist of release 1.1 (Run 011). The AXI bridge, the FTL's
 sub-request consumer and the DTE must be reset with the core, because tags
 and bursts held outside the block do not survive a core reset (CFU ports,
 registers and ordering, section 7.1). Before a core reset in operation,
@@ -470,18 +528,18 @@ Shift needs ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns.
 reset synchronizers. Each ``scan_out`` is driven by an AND2 of its chain's
 last flop and ``scan_mode``, placed at the pin, so every ``scan_out`` is 0 in
 functional mode, where the last flop may hold an unknown value. Shift timing
-and the shift simulation of the final netlist are given below.
+and the shift simulation of each release's final netlist are given below.
 
-.. table:: Scan shift results, release 1.0
+.. table:: Scan shift results, Run 009 (release 1.0) and Run 011 (release 1.1)
 
-   ==========================================  =======================  ==============
-   Figure                                      Value                    Source
-   ==========================================  =======================  ==============
-   Shift setup slack, SS                       +5.44 ns                 Run 009
-   Shift hold slack, SS and FF                 +30.7 ps, +10.5 ps       Run 009
-   Shift through every chain                   pass, also with          Run 009
-                                               apb_clk 2.5 ns late
-   ==========================================  =======================  ==============
+   ==========================================  =======================  =======================
+   Figure                                      Release 1.0              Release 1.1
+   ==========================================  =======================  =======================
+   Shift setup slack, SS                       +5.44 ns                 +5.44 ns
+   Shift hold slack, SS and FF                 +30.7 ps, +10.5 ps       +31.0 ps, +10.5 ps
+   Shift through every chain                   pass, also with          pass, also with
+                                               apb_clk 2.5 ns late      apb_clk 2.5 ns late
+   ==========================================  =======================  =======================
 
 8 Power
 =======
@@ -509,22 +567,24 @@ map needs its own analysis.
 8.2 Drop and power figures
 --------------------------
 
-The drop and power figures of release 1.0 (Run 009) are listed below. The
-supply is 0.7 V at TT, and the limit of the drop is 3% of it on each rail
-(21 mV).
+The drop and power figures of both releases are listed below. The supply
+is 0.7 V at TT, and the limit of the drop is 3% of it on each rail
+(21 mV). Release 1.0's clock network and leakage figures come from the
+sign-off report of Run 009, and every release 1.1 figure from that of
+Run 011.
 
-.. table:: Drop and power, release 1.0, Run 009
+.. table:: Drop and power, Run 009 (release 1.0) and Run 011 (release 1.1)
 
-   ==============================  =================================  ================
-   Figure                          Value                              Source
-   ==============================  =================================  ================
-   Static drop, VDD                1.235% (8.64 mV), peak at SG0      Run 009
-   Static drop, VSS                1.206% (8.44 mV), peak at CX1      Run 009
-   Power, TT, workload, func       47.6 mW                            Run 009
-   Of which macros                 40.0 mW                            Run 009
-   Of which clock network          2.4 mW                             Run 009, sign-off
-   Leakage                         1.2 mW                             Run 009, sign-off
-   ==============================  =================================  ================
+   ==============================  ==============================  ==============================
+   Figure                          Release 1.0                     Release 1.1
+   ==============================  ==============================  ==============================
+   Static drop, VDD                1.235% (8.64 mV), peak at SG0   1.235% (8.64 mV), peak at SG0
+   Static drop, VSS                1.206% (8.44 mV), peak at CX1   1.206% (8.44 mV), peak at CX1
+   Power, TT, workload, func       47.6 mW                         47.6 mW
+   Of which macros                 40.0 mW                         40.0 mW
+   Of which clock network          2.4 mW                          2.4 mW
+   Leakage                         1.2 mW                          1.2 mW
+   ==============================  ==============================  ==============================
 
 The SRAM macro is a stand-in whose views state no real power, so each macro
 is taken to draw 4 mW (CFU specification, section 10.2). The sign-off adds
@@ -588,7 +648,8 @@ of the layout nearer a free area than its own spacing. It counts the
 reserved tracks that stay free for a 0.032 um wire in the LEF: 607 of 607 on
 M6 and 911 of 911 on M7 (Run 009). It also found every pin of the layout in
 the LEF, every layout shape on M6 to M9 and V6 to V8 inside an obstruction
-or pin, and no obstruction within spacing of a pin.
+or pin, and no obstruction within spacing of a pin. The abstract of release
+1.1 passes the same check with the same counts (Run 011).
 
 The abstract declares no ``SYMMETRY``. Only R0 keeps the pins and the
 reserved tracks on the chip's grid (section 2.2), so the chip's placer must
@@ -599,11 +660,12 @@ constraints as they are read on the routed layout. It holds plain numbers,
 with times in ps, and sources nothing. Read alone on the final netlist with
 its parasitics, each file gives the same clocks, port delays, derates,
 loads, driving cells, case analysis and exceptions as the project's
-constraints, and the same slack on every port and edge (Run 009). The port
-delays name with ``-reference_pin`` the clock pin of an inner register near
-the mean arrival (``u_parse.stage_prp2[36]$_DFF_P_/CLK`` for ``core_clk``
-and ``u_apb.cross_addr[4]$_DFFE_PP_/CLK`` for ``apb_clk``), so the files
-serve the flat netlist only. Where the chip uses the Liberty model, whose
+constraints, and the same slack on every port and edge (Run 009 for release
+1.0, Run 011 for release 1.1). The port delays name with
+``-reference_pin`` the clock pin of an inner register near the mean arrival
+(``u_parse.stage_prp2[36]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_apb.cross_addr[4]$_DFFE_PP_/CLK`` for ``apb_clk``), so the files serve
+the flat netlist only. Where the chip uses the Liberty model, whose
 cell has no such pin, it takes the budgets of section 5 instead.
 
 9.2 Rebuilding the views
@@ -627,8 +689,9 @@ the project's tests.
 The LEF and the two Liberty models are committed under ``views/``, copied
 from a build that passed its checks. Every full sign-off run compares the
 rebuilt views with the committed ones. In Run 009 the LEF was equal and no
-Liberty entry differed. The GDS, netlist, parasitics and SDC files are
-rebuilt by make and not committed.
+Liberty entry differed. In Run 011 the same held for the views of release
+1.1 against those in ``views/release-1.1``. The GDS, netlist, parasitics
+and SDC files are rebuilt by make and not committed.
 
 ``make nswp-views`` builds and checks the views of release 1.1 in the same
 way from the ECO's final layout, and ``make nswp-copy-views`` copies its LEF
@@ -687,6 +750,37 @@ FF. These lie in the safe direction, because the model asks the chip for
 more hold than the block needs. The model writer finds shorter data delays
 on these hold paths than flat timing does.
 
+The models of release 1.1 were checked on the same 120 arcs at each corner
+(Run 011). The same named paths give the figures below.
+
+.. table:: Timing model against flat timing in ps, release 1.1, view check of Run 011
+
+   ===========  ===============  ========================  ========  ========  ========  ========  ========  ========
+   Interface    Port             Arc                       SS model  SS flat   SS diff.  FF model  FF flat   FF diff.
+   ===========  ===============  ========================  ========  ========  ========  ========  ========  ========
+   Doorbell     db_valid         setup rise                -88.8     -88.9     +0.12     -63.1     -63.0     -0.13
+   Doorbell     db_ready         clock to output max rise  448.9     448.9     +0.00     263.6     263.3     +0.30
+   AXI4 read    axi_rdata[0]     setup rise                -87.6     -87.3     -0.25     -63.5     -63.5     +0.02
+   AXI4 read    axi_arready      setup fall                196.5     191.4     +5.13     81.1      78.1      +2.96
+   AXI4 read    axi_rready       clock to output max fall  586.6     586.0     +0.60     321.5     321.5     +0.00
+   Sub-request  sr_ready         setup rise                257.1     256.7     +0.42     123.5     123.4     +0.06
+   Sub-request  sr_valid         clock to output min rise  353.8     353.9     -0.10     207.2     207.3     -0.10
+   Tag return   tr_tag[0]        setup rise                -38.8     -44.4     +5.57     -38.9     -41.9     +2.99
+   Tag return   tr_ready         clock to output max rise  431.7     431.6     +0.10     251.2     251.3     -0.10
+   Context      ctx_req_valid    setup fall                218.8     215.2     +3.55     89.2      87.5      +1.66
+   Context      ctx_req_tag[0]   hold fall                 123.8     107.4     +16.40    114.0     105.5     +8.50
+   Context      ctx_rsp_data[0]  clock to output max rise  384.1     384.1     +0.00     224.7     224.5     +0.20
+   APB          apb_psel         setup rise                232.1     232.5     -0.38     123.5     122.7     +0.76
+   APB          apb_paddr[2]     hold fall                 1.7       -8.7      +10.35    9.4       3.7       +5.66
+   APB          apb_pwdata[0]    hold fall                 2.3       -7.9      +10.23    9.8       4.2       +5.65
+   APB          apb_prdata[0]    clock to output max rise  202.5     202.3     +0.20     109.1     109.1     +0.00
+   ===========  ===============  ========================  ========  ========  ========  ========  ========  ========
+
+As in release 1.0, no arc is out of bounds and none is looser than flat
+timing by more than 0.8 ps. At SS 16 of the 120 arcs and at FF 12 are
+stricter by more than 2 ps or 1%. The largest is again the hold fall of
+``ctx_req_tag[0]``, 16.4 ps at SS and 8.5 ps at FF.
+
 9.4 Views of each release
 -------------------------
 
@@ -717,7 +811,8 @@ same release, together with its scan chain table (section 7).
 The items below were not checked, or were checked only in part, for the
 layout of release 1.0 (Run 009). Each leaves work for the chip team.
 Release 1.1 is checked by the same sign-off and own scripts, so the same
-items are left open for it.
+items are left open for it. Where its figures differ, the row gives them
+(Run 011).
 
 .. table:: Not checked
 
@@ -731,13 +826,16 @@ items are left open for it.
                                      macros, their power and the drop at them are estimates.
    Hold margin at FF                 Met at +10.5 ps, but thin. The layout holds 2,522 hold
                                      buffers, 1,511 on data inputs, 509 in logic, 331 on scan
-                                     inputs and 169 at macro inputs (Run 009).
+                                     inputs and 169 at macro inputs (Run 009). Release 1.1 has
+                                     the same margin and buffers, because the ECO added none
+                                     (Run 011).
    LVS                               The kit has no LVS deck. The sign-off traced the GDS metal and
                                      vias to the cell pins and extracted no device. The macros are
                                      black boxes taken as their LEF pins.
    DRC                               The deck ran on 77 of the die's 384 windows. The 32,305
-                                     markers of 13 rules that stock blocks break as well were not
-                                     judged. The macros are black boxes.
+                                     markers (32,312 in release 1.1, Run 011) of 13 rules that
+                                     stock blocks break as well were not judged. The macros are
+                                     black boxes.
    Parasitic corners                 One set of RC rules serves SS and FF, so the wires are the same
                                      at every corner.
    Power and drop                    The drop is static, with ideal feeds. Switching activity comes
@@ -751,9 +849,11 @@ items are left open for it.
                                      ``scan_out`` ports, which the shift simulation covers instead.
                                      The sign-off's comparison of the final netlist with the RTL
                                      left 653 of 24,786 compare points to 64 random runs of 20,000
-                                     cycles. The project's own equivalence check, with the same
-                                     constants, proved the final netlist equal to the RTL as read
-                                     by synthesis.
+                                     cycles, and 644 of 24,789 in release 1.1 (Run 011). The
+                                     project's own equivalence check, with the same constants,
+                                     proved the final netlist equal to the RTL as read by
+                                     synthesis, and release 1.1's final netlist equal to the
+                                     patched RTL (Run 011).
    Reserved tracks at the chip       OpenROAD's global router, in a trial with the abstract in a
                                      small top, blocked every reserved stripe, because it merges a
                                      block's obstructions on a layer into one box. Its detailed
@@ -765,11 +865,14 @@ items are left open for it.
    Hand-off netlist                  The netlist holds the filler and tap cells of the layout,
                                      505,892 fillers and 4,844 taps, none of them connected. A
                                      flow that reads it for timing or equivalence must drop them.
+                                     Release 1.1's netlist holds 505,857 fillers, placed again by
+                                     the ECO, and release 1.0's taps (Run 011).
    Timing models                     Only the 120 arcs of section 9.3 at each corner were compared
                                      with flat timing. The model writer leaves out path exceptions
                                      given with ``-through`` or ``-to``, so the models may be
                                      tighter than the block. No model was written for TT.
    Verification                      Two of 50 mutants survive, and the Murphi message model is
                                      stricter than the design on deleted queues (project README,
-                                     Open items).
+                                     Open items). The same two mutants survive on release 1.1
+                                     (Run 011).
    ================================  ==============================================================

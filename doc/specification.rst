@@ -208,7 +208,8 @@ The two releases differ as below.
 Ports, pins, clocks, budgets, outline, floorplan and every register but
 ``NS_CMD`` are the same in both releases. A statement that names no release
 holds for both. The figures of sections 1 to 12 come from the runs that
-built release 1.0, each named where it is given.
+built release 1.0, each named where it is given. Those of release 1.1 come
+from its sign-off run (Run 011: ECO nswp) and are given in section 13.
 
 2 State loop
 ============
@@ -454,7 +455,9 @@ and staged reads that are dropped and started again. Release 1.0's
 testbench leaves the waits out of its bound, so its check fails at some
 seeds although the design meets this section, as the trace of seed 117
 shows. Its check is kept unchanged, and the seeds are listed in the project
-README under Open items. Release 1.1's testbench counts the waits.
+README under Open items. Release 1.1's testbench counts the waits, and its
+random test passes at all 200 seeds from 1 to 200 (``make
+nswp-staging-seeds``, Run 011).
 
 4.3 Read errors
 ---------------
@@ -1339,13 +1342,37 @@ too. The points that differ are listed below (``make nswp-compare``).
 The synthesis builds each unit in place with the timing of the whole
 design, so the patched build differs from release 1.0's in every unit, not
 only in those that the patch touches. Its parity trees in the queue state
-are built in another order, and the sign-off command's solver left two of
-their macro inputs undecided against the ECO netlist. The synthesized
-netlist of release 1.1 (``make nswp-synth``) therefore takes the units that
-the patch changes or whose inputs it changes (parse, regs, split and ctx)
-and the top from the patched build, and the six other units from release
-1.0's build. The same script writes both builds by unit as well as flat,
-and make checks that release 1.0's flat netlist is rebuilt byte for byte.
+are built in another order. In a trial sign-off of the ECO against the
+patched build, the sign-off command's equivalence solver left two of their
+macro inputs undecided against the ECO netlist
+(``u_qstate.u_bank0.u_macro/wd_in[121]`` and
+``u_qstate.u_bank2.u_macro/wd_in[121]``). The synthesized netlist of
+release 1.1 (``make nswp-synth``) is therefore composed by unit
+(``scripts/compose_units.py``). The units that the patch changes or whose
+inputs it changes (``cfu_parse``, ``cfu_regs``, ``cfu_split`` and
+``cfu_ctx``) and the top come from the patched build. The six other units
+(``cfu_db_intake``, ``cfu_arb``, ``cfu_apb``, ``cfu_fetch``,
+``cfu_qstate`` and ``cfu_stage``) come from release 1.0's build. The
+synthesis script writes both builds by unit as well as flat, and make
+checks that release 1.0's flat netlist is rebuilt byte for byte. Against
+the composed netlist, the ``equiv`` check of Run 011 proves all 1,251
+macro inputs. The synthesized netlists of the two releases compare as
+below.
+
+.. table:: Synthesized netlists
+
+   ====================================  =================  =================
+   Figure                                Release 1.0        Release 1.1
+   ====================================  =================  =================
+   Cells                                 37,866 (Run 009)   38,198 (Run 011)
+   Registers                             8,111 (Run 009)    8,112 (Run 011)
+   ====================================  =================  =================
+
+Of release 1.1's cells, 37,952 are logic cells with buffers and ties set
+aside, the count that the sign-off command holds against the planned size
+(Run 011). The four units taken from the patched build are resynthesized
+whole, so the composed netlist holds 332 cells more than release 1.0's,
+although the patch itself adds one register and a few gates.
 
 The cones of the changed points are not copied into the layout. Those of
 split's ``lba`` and ``remaining`` registers hold hundreds of the release's
@@ -1371,7 +1398,7 @@ single-sub-request decision, the 80h status term and ``NS_CMD`` data bit
    ``nswp_opcode_low_xor``                  XOR2x1    Opcode bits 3 and 0 differ
    ``nswp_write_class_and``                 AND4x1    Write or Write Zeroes, fields valid
    ``nswp_namespace_ok_nand``               NAND2x1   And namespace valid and attached, inverted
-   ``nswp_protect_fail_nor``                NOR2x1    And ``write_protect`` set, check fails
+   ``nswp_protect_fail_nor``                NOR2x2    And ``write_protect`` set, check fails
    ``nswp_protect_pass_inv``                INVx1     Check passes
    ``nswp_status_range_and``                AND2x2    80h term only where the check passes
    ``nswp_single_or``                       OR2x2     A failed command is a single sub-request
@@ -1399,11 +1426,24 @@ Three of these tie cells are then free and are removed, and they are listed
 under the ``[frozen]`` exceptions with the new register. The tie cell at the
 NS gate drives other pins as well and stays. A start cell may be resized
 only in place, and every start cell that is removed or resized is listed
-under those exceptions with its reason. Fill is removed and every
-start cell is locked, so that legalization moves only the new cells, and
-each new cell keeps one free site on each side, whatever its pin count, so
-that none abuts a locked cell's padding. Fill is placed again afterwards,
-and no other start cell moves or is resized.
+under those exceptions with its reason.
+
+The new register is placed at its neighbour's site. Once every net of the
+splice is joined, each new gate is placed at the centre of all the pins on
+its nets. Fill is removed and every start cell is locked, so that
+legalization moves only the new cells, and each new cell keeps one free
+site on each side, whatever its pin count, so that none abuts a locked
+cell's padding. Fill is placed again afterwards, and no other start cell
+moves or is resized.
+
+The failure term drives loads in CX1, split and parse. In a trial run of
+the ECO its gate was a NOR2x1, the new gates were placed by their inputs
+alone, and the sign-off's ``electrical`` check failed at SS with a slew of
+0.341 ns at ``u_split._1732_/A2`` and 0.340 ns at ``nswp_single_or/B``,
+against the limit of 0.32 ns. With the gates at the centre of their nets
+and a NOR2x2, the flow's own timer reads about 0.15 ns on that net. In
+Run 011 the worst slew at SS is 0.244 ns at ``u_fetch._1154_/Y``, the same
+pin and value as in release 1.0.
 
 Only the touched nets are rerouted. They are the nets whose pins the splice
 changes and every net of a new cell. Their wires are destroyed and routed
@@ -1412,6 +1452,24 @@ are not touched. If the extracted timing misses setup or hold, the flow
 repairs hold only, in at most two rounds, with buffers that are legalized
 and routed like the splice's own cells. Setup is not repaired, because that
 would resize start cells.
+
+In Run 011 the splice touched 28 nets, 18 of which had wires to destroy.
+The extracted timing of the splice on the flow's own timer is given below.
+It missed neither setup nor hold, so the repair did not run and no hold
+buffer was added.
+
+.. table:: Timing of the splice on the flow's own timer in ps, Run 011
+
+   ======  =========  =========  =========
+   Corner  Setup WNS  Setup TNS  Hold WNS
+   ======  =========  =========  =========
+   SS      +64.2      0.0        +23.3
+   FF      +132.0     0.0        +6.7
+   ======  =========  =========  =========
+
+Release 1.0's final layout reads the same on that timer, apart from hold at
+FF at +6.6 ps. The sign-off timer reads hold at FF as +10.5 ps in both
+releases (section 13.6).
 
 13.5 Scan
 ---------
@@ -1425,6 +1483,12 @@ It grows by one flop, and because every scan flop inverts, its polarity
 from ``scan_in[5]`` to ``scan_out[5]`` flips. The chain lengths and
 polarities of both releases are given in CFU block integration, section 7.
 
+In Run 011 the scan chain report of the ECO's final netlist gives chain 5
+at 1,147 flops and inverting, and the other seven chains as in release 1.0.
+The shift simulation of that netlist passes through all eight chains, also
+with ``apb_clk`` 2.5 ns behind ``core_clk``, and the sign-off reads shift
+hold at FF as +10.5 ps.
+
 13.6 Sign-off
 -------------
 
@@ -1437,3 +1501,76 @@ as on release 1.0's (``make nswp-signoff``). They are the rule report, the
 clock report, the Vt count, the utilization figure, the hold-buffer count,
 the equivalence check of the final netlist, the scan shift through every
 chain and the four-state reset simulation.
+
+The configuration also sets goals on the size of the ECO. Their bounds
+follow the plan's estimate of the patch, a few tens of gates with their
+hold buffers, at most a few flops, the tie cells they free and no start
+cell moved. Note that the bounds were written after the first trial run of
+the ECO, from the plan's estimate and not from the trial's figures. The
+goals and the figures of Run 011 are listed below.
+
+.. table:: ECO size, Run 011
+
+   ==============  ===========  =======
+   Figure          Goal         Run 011
+   ==============  ===========  =======
+   cells_added     at most 40   9
+   cells_removed   at most 10   3
+   cells_resized   at most 10   0
+   cells_moved     at most 0    0
+   nets_rerouted   at most 100  31
+   ==============  ===========  =======
+
+The 9 added cells are those of section 13.4, and the 3 removed ones are the
+freed tie cells. The sign-off counts 31 rerouted nets, while the splice
+script counts the 28 nets that it touched. The two are counted in
+different ways, and the three nets between them were not traced.
+
+Run 011 gives SIGNOFF PASS with 30 checks passed, and antenna, levels,
+faults and record not applicable. The checks that bear on the ECO gave the
+results below.
+
+.. table:: Sign-off of release 1.1, Run 011
+
+   ==========  ========  ================================================================
+   Check       Items     Result
+   ==========  ========  ================================================================
+   equiv       6 of 6    528 of 528 outputs, 8,121 of 8,121 register next states and
+                         1,251 of 1,251 macro inputs proved equal to the synthesized
+                         netlist
+   rtl         7 of 7    644 of 24,789 compare points rest on 64 random runs of 20,000
+                         cycles, which found no difference from the patched RTL
+   frozen      6 of 6    No change to pins, pin order, outline, placement or clock tree
+                         beyond the four listed exceptions
+   goals       8 of 8    ECO size as above, 7.5385 cycles per command, 8 cycles of idle
+                         latency, die 36,280 um2
+   electrical  13 of 13  Worst slew 0.244 ns at SS (limit 0.32 ns)
+   slack       36 of 36  Setup +78.7 ps at SS, hold +10.5 ps at FF, in func and shift
+   bench       16 of 16  The twelve runs of the patched testbench
+   gatesim     24 of 24  The twelve runs on the synthesized and the final netlist
+   rebuilt     3 of 3    LEF and Liberty models equal to those of ``views/release-1.1``
+   ==========  ========  ================================================================
+
+The own scripts gave the results below on the ECO layout.
+
+.. table:: Own scripts on release 1.1, Run 011
+
+   ==========================  ==================================================================
+   Script                      Result
+   ==========================  ==================================================================
+   Rule report                 0 padding violations among the 20,387 padded cells, 98.65% of
+                               trunk wire on M6 and M7, no shape on a reserved track
+   Clock report                ``core_clk`` at SS 297.2 ps latest arrival and 32.5 ps skew,
+                               macro clock leads 3.7 to 13.0 ps
+   Vt count                    0.00% SLVT of 42,994 cells
+   Utilization                 51.90% at release 1.0's floorplan, 53.48% final
+   Hold-buffer count           2,522, as in release 1.0
+   Equivalence check           Final netlist equal to the patched RTL
+   Scan shift                  All eight chains pass, also with ``apb_clk`` 2.5 ns late
+   Reset simulation            No control output unknown after reset, on the final netlist
+   ==========================  ==================================================================
+
+The four-state reset simulation also has an RTL run. In Run 011 make gave
+it release 1.0's RTL instead of the patched copy. Make now gives it the
+patched copy, and release 1.1's RTL passes it (no control output unknown
+after reset).
