@@ -15,6 +15,63 @@ four left empty.
 
 ![cfu final layout: the nine macros by role, the standard cells coloured by unit, and the pin groups on the die edge](doc/images/cfu_layout.png)
 
+The picture shows release 1.0's layout. Release 1.1 adds nine cells to it
+and moves none.
+
+## Release 1.1
+
+Release 1.1 of `cfu` is commit `1fd650d`, and it is signed off (Run 012:
+release 1.1, in the run records). It adds namespace write protection:
+`NS_CMD` bit 10 writes a new `write_protect` bit (bit 98) of the namespace
+entry, and parse fails a Write or Write Zeroes to a valid, attached,
+protected namespace with status 20h, after the namespace check (0Bh) and
+before the range check (80h). Read and Flush pass. The change went into
+release 1.0's routed layout as ECO `nswp`: release 1.0's RTL, testbench and
+flow are unchanged, the RTL and testbench changes are patches under
+`eco/nswp/` that make applies to a copy, and the ECO is a scripted stage
+(`flow/nswp_eco.tcl`) on release 1.0's final database.
+
+On a clean clone, `make signoff` rebuilt release 1.0 to a final DEF equal
+to the released one (SHA-256 `3b154f32...`), signed it off again (SIGNOFF
+PASS, `signoff/cfu.toml`), ran the ECO and signed off release 1.1 (SIGNOFF
+PASS, 30 passed, `signoff/cfu_nswp.toml`), and every own script passed on
+both layouts. `signoff run signoff/cfu_nswp.toml --release` then gives
+SIGNOFF PASS with nothing open.
+
+The ECO's size, from sign-off's `frozen` check against release 1.0's
+layout:
+
+| Figure | Goal | Measured |
+|---|---|---|
+| Cells added | at most 40 | 9 (one stage register, eight gates) |
+| Cells removed | at most 10 | 3 tie cells freed by the splice |
+| Cells resized | at most 10 | 0 |
+| Cells moved | 0 | 0 |
+| Nets rerouted | at most 100 | 31 |
+
+Closed in this release:
+
+* The patch was found by comparing the patched and released synthesized
+  netlists point by point, macro inputs included (85 points differ), and
+  only the new terms were spliced onto nets of the release, found by
+  simulating its netlist against terms of the RTL.
+* `[frozen]` keeps pins, pin order, outline, placement and clock tree, with
+  the three tie cells and the new register as its only exceptions;
+  `equiv` proves all 1,251 macro inputs and 8,121 registers, and `rtl`
+  passes.
+* The new register hangs on its neighbour's leaf buffer and sits next to it
+  in scan chain 5, which now has 1,147 flops and inverts. The shift
+  simulation passes through all eight chains.
+* The testbench's write-protection cases pass on RTL and netlist in the
+  existing 12 runs, with coverage at 99.5% of lines and 98.2% of branches
+  and mutants at 29 of 30 and 19 of 20.
+* The staging check of the `random` test was wrong, not the design: its
+  bound left out context writes that wait one cycle behind a context read.
+  Release 1.1's testbench counts them, and seeds 1 to 200 pass
+  (`make nswp-staging-seeds`). Release 1.0's bench keeps its check.
+* Hand-off views of release 1.1 are in `views/release-1.1/`. The abstract's
+  pins equal release 1.0's, and all reserved M6 and M7 tracks are free.
+
 ## Release 1.0
 
 Release 1.0 of `cfu` is commit `994a302`, and it is signed off (Run 010:
@@ -46,36 +103,38 @@ What stays open is listed under "Open items" below.
 
 ## Targets and measured results
 
-The figures come from the release run, run 010 (`make signoff` on a clean
-clone of commit `994a302`), and from the project's own scripts in it. Its
-layout and recorded figures equal those of run 009. SRAM timing and power rest on the typical-only
-macro view and are estimates.
+Release 1.1's figures come from its release run, run 012 (`make signoff`
+on a clean clone, then `--release`), and release 1.0's from run 010, with
+the project's own scripts in each. Run 012's release 1.0 layout equals run
+010's byte for byte. SRAM timing and power rest on the typical-only macro
+view and are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C, func | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup +78.7 ps, TNS 0, hold +30.7 ps | sign-off |
-| Fast corner, func and shift | hold at least 0 | setup +331.8 ps, hold +10.5 ps | sign-off |
-| Scan shift at 100 MHz, SS | 10 ns | setup +5.44 ns, hold +30.7 ps | sign-off |
-| Sustained rate, 960-cycle round trip | at most 7.55 cycles per command | 7.5385 (longest reissue gap 10 cycles, once in 240 reuses) | bench `workload` |
-| Idle doorbell to ARVALID | at most 12 cycles | 8 | bench `idle_latency` |
-| Clock insertion delay | at most 350 ps | 259.3 ps mean (sign-off); 297.2 ps SS, 182.4 ps FF latest (own) | sign-off, clock report |
-| Clock skew, macro pins included | within 80 ps | 27.7 ps (sign-off); 32.5 ps SS, 22.7 ps FF (own) | sign-off, clock report |
-| Trunk wire on M6 and M7 | at least 95% | 98.65% of 1,497 um | rule report |
-| Padding violations | none | 0 of 20,384 padded cells | rule report |
-| Shapes on reserved M6/M7 tracks | none | 0 on 607 M6 and 911 M7 tracks | rule report |
-| Reserved tracks free in the abstract | all | 607 of 607 on M6, 911 of 911 on M7 | abstract check |
-| SLVT share | at most 25% of cells | 0% | Vt count |
-| Outline | 3:2 at 52%, die at most 36,300 um2 | die 233.28 x 155.52 um (36,280 um2), core 231.66 x 154.44 um, 51.90% at the floorplan, 53.47% final (padding excluded) | sign-off, utilization |
-| Static IR drop, 4 mW per macro | at most 3% per rail | VDD 1.24%, VSS 1.21% | sign-off |
-| Power, TT, workload | none set | 47.6 mW (macros 40.0 mW) | sign-off |
-| Cells | ceiling 100,000 | 37,866 synthesized, 42,988 placed, 2,522 of them hold buffers, `TRACKER_DEPTH` 32 | sign-off, hold-buffer count |
-| DRC, LVS, router markers | none | 0, clean, 0 | sign-off |
-| Hand-off views | equal to the rebuilt ones | LEF and Liberty SS and FF equal; model arcs within bounds of flat timing | sign-off, view checks |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | sign-off |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.2% branches | sign-off |
-| Scan shift, eight chains | every chain intact | pass | scan simulation |
-| Control outputs after reset | none unknown | none | four-state reset simulation |
-| Final netlist against the RTL, scan off | equivalent | equivalent | equivalence check |
+| Target | Limit | Release 1.0 (run 010) | Release 1.1 (run 012) | Source |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, func | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup +78.7 ps, TNS 0, hold +30.7 ps | setup +78.7 ps, TNS 0, hold +31.0 ps | sign-off |
+| Fast corner, func and shift | hold at least 0 | setup +331.8 ps, hold +10.5 ps | setup +330.9 ps, hold +10.5 ps | sign-off |
+| Scan shift at 100 MHz, SS | 10 ns | setup +5.44 ns, hold +30.7 ps | setup +5.44 ns, hold +31.0 ps | sign-off |
+| New paths of the ECO | met | none | setup +107.0 ps at SS, hold +27.7 ps at FF (run 011) | own timer |
+| Sustained rate, 960-cycle round trip | at most 7.55 cycles per command | 7.5385 (longest reissue gap 10 cycles) | 7.5385 (longest reissue gap 10 cycles) | bench `workload` |
+| Idle doorbell to ARVALID | at most 12 cycles | 8 | 8 | bench `idle_latency` |
+| Clock insertion delay | at most 350 ps | 259.3 ps mean; 297.2 ps SS, 182.4 ps FF latest (own) | 259.3 ps mean; 297.2 ps SS, 182.4 ps FF latest (own) | sign-off, clock report |
+| Clock skew, macro pins included | within 80 ps | 27.7 ps; 32.5 ps SS, 22.7 ps FF (own) | 27.7 ps; 32.5 ps SS, 22.7 ps FF (own) | sign-off, clock report |
+| Trunk wire on M6 and M7 | at least 95% | 98.65% of 1,497 um | 98.65% of 1,497 um | rule report |
+| Padding violations | none | 0 of 20,384 padded cells | 0 of 20,387 padded cells | rule report |
+| Shapes on reserved M6/M7 tracks | none | 0 on 607 M6 and 911 M7 tracks | 0 on 607 M6 and 911 M7 tracks | rule report |
+| Reserved tracks free in the abstract | all | 607 of 607 on M6, 911 of 911 on M7 | 607 of 607 on M6, 911 of 911 on M7 | abstract check |
+| SLVT share | at most 25% of cells | 0% | 0% | Vt count |
+| Outline | 3:2 at 52%, die at most 36,300 um2 | die 233.28 x 155.52 um (36,280 um2), 51.90% at the floorplan, 53.47% final (padding excluded) | same outline, 53.48% final | sign-off, utilization |
+| Static IR drop, 4 mW per macro | at most 3% per rail | VDD 1.24%, VSS 1.21% | worst rail 1.24% | sign-off |
+| Power, TT, workload | none set | 47.6 mW (macros 40.0 mW) | 47.6 mW (macros 40.0 mW) | sign-off |
+| Cells | ceiling 100,000 | 37,866 synthesized, 42,988 placed, 2,522 hold buffers | 38,198 synthesized, 42,994 placed, 2,522 hold buffers | sign-off, hold-buffer count |
+| DRC, LVS, router markers | none | 0, clean, 0 | 0, clean, 0 | sign-off |
+| Hand-off views | equal to the rebuilt ones | LEF and Liberty equal; model arcs within bounds | LEF and Liberty equal; model arcs within bounds | sign-off, view checks |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.2% branches | 99.5% lines, 98.2% branches | sign-off |
+| Scan shift, eight chains | every chain intact | pass | pass (chain 5 at 1,147 flops, inverting) | scan simulation |
+| Control outputs after reset | none unknown | none | none, on RTL and final netlist | four-state reset simulation |
+| Final netlist against the RTL, scan off | equivalent | equivalent | equivalent to the patched RTL | equivalence check |
 
 ## Build and test
 
@@ -84,7 +143,7 @@ The test command, run by `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/cfu.toml --only lock,design,bench,coverage,mutants`,
-the flow from synthesis through placement (`make synth place`), the
+the same on release 1.1's patched copy (`signoff/cfu_nswp.toml`), the flow from synthesis through placement (`make synth place`), the
 floorplan and scan check, the bad inputs that each of the flow's checks must
 catch, the equivalence check of the placed netlist against the RTL, and
 `signoff run --early` on the placed DEF. It took 474 s on a clean clone of commit `994a302`.
@@ -93,7 +152,10 @@ Other targets:
 
 | Target | Content |
 |---|---|
-| `make signoff` | rebuilds the level to GDS (clock tree, routing, ECO, final stage) and the hand-off views with their checks, runs the full sign-off command, the layout rule report, the clock report, the Vt count, the utilization figure, the hold-buffer count, the equivalence check of the final netlist, and the scan shift and four-state reset simulations of the final netlist; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | for release 1.0 and then release 1.1, rebuilds the level to GDS (clock tree, routing, ECO, final stage) and the hand-off views with their checks, runs the full sign-off command, the layout rule report, the clock report, the Vt count, the utilization figure, the hold-buffer count, the equivalence check of the final netlist, and the scan shift and four-state reset simulations of the final netlist; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make nswp-signoff` | release 1.1 alone: the ECO stage on release 1.0's rebuilt layout, its views, the sign-off of `signoff/cfu_nswp.toml` and the own scripts on the ECO layout (part of `make signoff`) |
+| `make nswp-compare` | the points where release 1.1's synthesized netlist differs from release 1.0's |
+| `make nswp-staging-seeds` | release 1.1's `random` test at seeds 1 to 200 |
 | `make views` | hand-off views (GDS, LEF, Liberty for SS and FF, netlist, SPEF, one SDC per mode) and their checks; `make test-views` shows each check failing on its bad input |
 | `make model` | the two Murphi models (outside CI; needs Debian's rumur) |
 | `make scan-sim`, `make xsim` | scan shift through every chain, four-state reset simulation |
@@ -114,7 +176,7 @@ flat level, so flat timing across a hierarchy does not apply.
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
 | [doc/models.rst](doc/models.rst) | the Murphi models, what they found and leave out |
 | [doc/integration.rst](doc/integration.rst) | hard-block data for the chip team: grid, pins, clocks, budgets, resets, scan, power, views |
-| [views/](views/) | committed abstract and timing models, written by `make views` |
+| [views/](views/) | committed abstract and timing models of release 1.0 (`make views`) and of release 1.1 in `views/release-1.1/` (`make nswp-views`) |
 | [runs/](runs/) | run table and records |
 
 ## RTL freeze
@@ -129,7 +191,11 @@ reason from a report, a review or a failing test.
 | SRAM timing and power | estimates | the macro has a typical view only, timed with a 10% derate |
 | Mutants 24 and 95 | 2 survivors of 50 | no sequence at the ports shows them: the idle flag's two-cycle window after a pick lies closer than any two APB accesses, and the first allocation rewrites entry 0's age row before any use |
 | Murphi message model | stricter than the design on deleted queues | the model drops a deleted queue's commands in flight; the design delivers them in order (models document, section 5.5) |
-| Staging check of the `random` test | fails at 4 of seeds 1 to 200 (117, 126, 127, 191) | the bound does not count context writes that wait behind a context read, as the specification allows; the bench's own seeds pass, and the check is not loosened |
+| Staging check of release 1.0's `random` test | fails at 4 of seeds 1 to 200 (117, 126, 127, 191) | the design meets the specification there (trace of seed 117, run 011); the bound leaves out context writes that wait one cycle behind a context read. Release 1.1's bench counts them and passes all 200 seeds; release 1.0's bench stays as released |
+| Staging bound's constant | 24 cycles, 10 of them derived | the other 14 cover staged reads that land on a stalled parse and are started again, which the ports do not show; the most used over 200 seeds is 16 |
+| Scrub clearing `write_protect` | seen only through its effect | after the scrub every entry is invalid, so 0Bh wins; the bench checks 0Bh after a core reset and the bit's value once the entry is written again |
+| Protection changed under traffic | not in the random runs | the bench cannot see when each command is checked; changes during a stall are the directed `config` case |
+| Release 1.1's synthesized netlist | composed by unit | parse, regs, split, ctx and the top from the patched build, the six unchanged units from release 1.0's build, since the whole patched build left two parity trees undecided for sign-off's equivalence solver (run 011) |
 | Reserved tracks at a chip built with OpenROAD | not routed by its global router | in a trial top, OpenROAD's global router merged the abstract's obstructions and blocked every reserved stripe, while its detailed router used them with guides (integration notes, section 10) |
 | Hand-off netlist | holds filler and tap cells | written as the layout holds them |
 | Antenna rules | not checked | the ASAP7 kit has none |
