@@ -146,7 +146,7 @@ It runs `signoff run signoff/cfu.toml --only lock,design,bench,coverage,mutants`
 the same on release 1.1's patched copy (`signoff/cfu_nswp.toml`), the flow from synthesis through placement (`make synth place`), the
 floorplan and scan check, the bad inputs that each of the flow's checks must
 catch, the equivalence check of the placed netlist against the RTL, and
-`signoff run --early` on the placed DEF. It took 474 s on a clean clone of commit `994a302`.
+`signoff run --early` on the placed DEF. It took 551 s on a clean clone of commit `7e63577`.
 
 Other targets:
 
