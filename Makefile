@@ -9,13 +9,26 @@ FLOW_DIR    ?= build/flow
 SYNTH_DIR   := $(FLOW_DIR)/synth
 STAMPS      := $(FLOW_DIR)/stamps
 RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-SDC         := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/common.tcl $(SDC)
+
+# The build's library set (base flavour first), cell LEF files and constraint
+# files. The defaults are release 1.0's; another build gives its own on make's
+# command line (flow/g933.mk).
+VT_SET      ?= LVT
+CELL_LEFS   ?= asap7sc7p5t_28_L_1x_220121a.lef
+FUNC_SDC    ?= constraints/cfu_func.sdc
+SHIFT_SDC   ?= constraints/cfu_shift.sdc
+SDC         ?= constraints/cfu_common.sdc $(FUNC_SDC) $(SHIFT_SDC)
+FLOW_COMMON := flow/common.tcl flow/libraries.tcl $(SDC)
+SETTINGS    := vt=$(VT_SET) lefs=$(CELL_LEFS) func=$(FUNC_SDC) shift=$(SHIFT_SDC)
 
 export FLOW_RESULTS := $(FLOW_DIR)/results
 export FLOW_REPORTS := $(FLOW_DIR)/reports
 export FLOW_NETLIST := $(SYNTH_DIR)/cfu.v
 export FLOW_THREADS := $(THREADS)
+export FLOW_VT        := $(VT_SET)
+export FLOW_CELL_LEFS := $(CELL_LEFS)
+export FLOW_FUNC_SDC  := $(FUNC_SDC)
+export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 
 .PHONY: ci synth floorplan place check-floorplan early equivalence ci-flow model bench test-checks FORCE
 
@@ -32,19 +45,19 @@ define stamp
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(DESIGN) $(RTL) tools/synth.tcl tools/tools.mk $(SDC),$(TRACKER_DEPTH))
+	$(call stamp,$(DESIGN) $(RTL) tools/synth.tcl tools/tools.mk $(SDC),$(TRACKER_DEPTH) $(SETTINGS))
 $(STAMPS)/1_setup.sha: $(FLOW_NETLIST) FORCE
-	$(call stamp,$(FLOW_NETLIST) flow/setup.tcl $(FLOW_COMMON))
+	$(call stamp,$(FLOW_NETLIST) flow/setup.tcl $(FLOW_COMMON),$(SETTINGS))
 $(STAMPS)/2_floorplan.sha: $(FLOW_RESULTS)/1_setup.odb FORCE
-	$(call stamp,$(FLOW_RESULTS)/1_setup.odb flow/floorplan.tcl $(FLOW_COMMON))
+	$(call stamp,$(FLOW_RESULTS)/1_setup.odb flow/floorplan.tcl $(FLOW_COMMON),$(SETTINGS))
 $(STAMPS)/3_scan.sha: $(FLOW_RESULTS)/2_floorplan.odb FORCE
-	$(call stamp,$(FLOW_RESULTS)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON))
+	$(call stamp,$(FLOW_RESULTS)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON),$(SETTINGS))
 $(STAMPS)/4_pdn.sha: $(FLOW_RESULTS)/3_scan.odb FORCE
-	$(call stamp,$(FLOW_RESULTS)/3_scan.odb flow/pdn.tcl flow/rules.tcl $(FLOW_COMMON))
+	$(call stamp,$(FLOW_RESULTS)/3_scan.odb flow/pdn.tcl flow/rules.tcl $(FLOW_COMMON),$(SETTINGS))
 $(STAMPS)/5_place.sha: $(FLOW_RESULTS)/4_pdn.odb FORCE
-	$(call stamp,$(FLOW_RESULTS)/4_pdn.odb flow/place.tcl flow/rules.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call stamp,$(FLOW_RESULTS)/4_pdn.odb flow/place.tcl flow/rules.tcl flow/scan_stitch.tcl $(FLOW_COMMON),$(SETTINGS))
 $(STAMPS)/timing.sha: $(FLOW_RESULTS)/5_place.odb FORCE
-	$(call stamp,$(FLOW_RESULTS)/5_place.odb flow/report_timing.tcl $(FLOW_COMMON))
+	$(call stamp,$(FLOW_RESULTS)/5_place.odb flow/report_timing.tcl $(FLOW_COMMON),$(SETTINGS))
 
 # -----------------------------------------------------------------------------
 # Synthesis

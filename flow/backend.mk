@@ -25,7 +25,7 @@ SIGNOFF_JOBS    ?= 4
 
 define backend_stamp
 	@mkdir -p $(BACKEND_STAMPS)
-	@sha256sum $(1) | sha256sum > $@.new
+	@{ sha256sum $(1); echo "$(SETTINGS)"; } | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
@@ -117,10 +117,10 @@ check-views: check-abstract check-handoff-sdc check-models
 
 # The timing models are written from a copy of the constraints without the
 # driving cell, which would name a cell of the slow library in every corner.
-$(VIEW_DIR)/constraints/cfu_func.sdc: $(SDC)
+VIEW_SDC := $(VIEW_DIR)/constraints/$(notdir $(FUNC_SDC))
+$(VIEW_SDC): $(SDC)
 	@mkdir -p $(VIEW_DIR)/constraints
-	sed '/set_driving_cell/d' constraints/cfu_common.sdc > $(VIEW_DIR)/constraints/cfu_common.sdc
-	cp constraints/cfu_func.sdc constraints/cfu_shift.sdc $(VIEW_DIR)/constraints/
+	for file in $(SDC); do sed '/set_driving_cell/d' $$file > $(VIEW_DIR)/constraints/$$(basename $$file); done
 
 $(VIEW_DIR)/cfu.gds: $(VIEW_GDS)
 	@mkdir -p $(VIEW_DIR)
@@ -135,7 +135,7 @@ $(VIEW_DIR)/cfu.lef: $(VIEW_DEF) scripts/write_abstract.py $(ABSTRACT_PY)
 # Each corner in a session of its own. The slow one also writes the netlist.
 # The model is committed, so the tool's stamp on its first line gives way to
 # the name of its generator.
-$(VIEW_DIR)/cfu_%.lib $(VIEW_DIR)/cfu_%.spef: $(VIEW_DEF) $(VIEW_DIR)/constraints/cfu_func.sdc flow/views.tcl
+$(VIEW_DIR)/cfu_%.lib $(VIEW_DIR)/cfu_%.spef: $(VIEW_DEF) $(VIEW_SDC) flow/views.tcl flow/libraries.tcl
 	@mkdir -p $(VIEW_REPORTS)
 	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) FLOW_RESULTS=$(VIEW_RESULTS) FLOW_REPORTS=$(VIEW_REPORTS) FLOW_THREADS=$(VIEW_THREADS) \
 	    $(LAYOUT) -log $(VIEW_REPORTS)/views_$*.log flow/views.tcl > /dev/null

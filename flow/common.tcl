@@ -2,7 +2,7 @@
 # common.tcl : kit views, corners and stage hand-off
 # =============================================================================
 
-set kit      $::env(FLOW_HOME)/platforms/asap7
+source flow/libraries.tcl
 set results  $::env(FLOW_RESULTS)
 set reports  $::env(FLOW_REPORTS)
 file mkdir $results $reports
@@ -13,22 +13,11 @@ set_thread_count $::env(FLOW_THREADS)
 # -----------------------------------------------------------------------------
 
 set tech_lef  $kit/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef]
 set macro_lef $kit/lef/fakeram_256x128.lef
 set macro_lib $kit/lib/NLDM/fakeram_256x128.lib
 
-# Standard cells at SS and FF. The macro has one typical view, which serves
-# both corners under its own derate.
-proc corner_libraries {corner} {
-    global kit
-    set libraries {}
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        lappend libraries $kit/lib/NLDM/asap7sc7p5t_${group}_LVT_${corner}_nldm_$date.lib.gz
-    }
-    lappend libraries $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
-    return $libraries
-}
-
+# Standard cells at SS and FF in the build's library set. The macro has one
+# typical view, which serves both corners under its own derate.
 define_corners ss ff
 foreach corner {ss ff} {
     foreach library [corner_libraries [string toupper $corner]] {
@@ -40,6 +29,18 @@ foreach corner {ss ff} {
 # Repair keeps to the cells that synthesis may use, and sizes scan flops and
 # clock gates freely.
 set_dont_use {DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Flavours after the base one are kept for setup repair alone: buffers for
+# slew and hold, and the tree, stay in the base flavour.
+if {[llength [swap_only_cells]]} { set_dont_use [swap_only_cells] }
+
+proc with_vt_swap {body} {
+    set cells [swap_only_cells]
+    if {[llength $cells]} { unset_dont_use $cells }
+    set failed [catch { uplevel 1 $body } result options]
+    if {[llength $cells]} { set_dont_use $cells }
+    return -options $options $result
+}
 
 # -----------------------------------------------------------------------------
 # Routing and parasitics
@@ -67,7 +68,8 @@ proc load_stage {name} {
 
 # The flow times both modes in one pass: func constraints with scan left free.
 # A name in them that matches nothing stops the flow.
-proc read_flow_constraints {{files constraints/cfu_func.sdc}} {
+proc read_flow_constraints {{files {}}} {
+    if {![llength $files]} { set files [mode_constraints func] }
     global reports
     set ::cfu_scan_free 1
     with_output_to_variable messages { foreach file $files { read_sdc $file } }

@@ -203,7 +203,7 @@ repair_design
 
 # Logic is sized and buffered, never rebuilt: rebuilt cones left the sign-off
 # equivalence check undecided on two macro write-data inputs.
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+with_vt_swap { repair_timing -setup -setup_margin 0 -skip_pin_swap }
 repair_timing -hold -hold_margin 12 {*}[layout_options hold_repair]
 apply_padding
 detailed_placement

@@ -96,7 +96,7 @@ while {([missed] || $retuned) && $rounds < 2} {
 
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin 5 -skip_pin_swap
+    with_vt_swap { repair_timing -setup -setup_margin 5 -skip_pin_swap }
     repair_timing -hold -hold_margin 12 {*}[layout_options hold_repair]
 
     # New and resized cells are legalized with padding honoured on every

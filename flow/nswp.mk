@@ -233,3 +233,19 @@ nswp-compare: nswp-synth
 	THREADS=$(THREADS) tools/compare_points.sh $(SYNTH_DIR)/cfu.v $(NSWP_NETLIST) $(NSWP_DIR)/compare \
 	    'u_parse.stage_write_protect$$_DFF_P_' > $(NSWP_DIR)/compare_points.txt; \
 	    status=$$?; cat $(NSWP_DIR)/compare_points.txt; exit $$status
+
+# -----------------------------------------------------------------------------
+# Both releases rebuilt
+# -----------------------------------------------------------------------------
+
+# From the committed files: release 1.0's final DEF at its released checksum
+# (checked before the ECO starts), and release 1.1's synthesized netlist and
+# final DEF as run 012 built them.
+.PHONY: check-releases
+
+check-releases: $(NSWP_STAMPS)/start.sha $(NSWP_SYNTH) $(NSWP_RESULTS)/final.def
+	@{ sha256sum $(NSWP_SYNTH) | sed 's# .*#  release-1.1/synth.v#'; \
+	   sha256sum $(NSWP_RESULTS)/final.def | sed 's# .*#  release-1.1/final.def#'; } > $(NSWP_DIR)/release-1.1.check
+	@cmp -s $(NSWP_DIR)/release-1.1.check eco/nswp/release-1.1.sha256 || { echo "check-releases: release 1.1 differs from run 012's:"; \
+	    diff $(NSWP_DIR)/release-1.1.check eco/nswp/release-1.1.sha256; exit 1; }
+	@echo "check-releases: release 1.0's final DEF as released; release 1.1's synthesized netlist and final DEF as run 012 built them"

@@ -34,7 +34,7 @@ apply_padding
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -max_utilization 75
+with_vt_swap { repair_timing -setup -setup_margin 0 -max_utilization 75 }
 apply_padding
 detailed_placement
 check_placement -verbose

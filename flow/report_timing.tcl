@@ -7,7 +7,7 @@ load_stage 5_place
 
 # The sign-off constraints of the mode, with scan held by case analysis.
 set mode $::env(FLOW_MODE)
-read_sdc constraints/cfu_$mode.sdc
+read_sdc [mode_constraints $mode]
 estimate_parasitics -placement
 
 set report $reports/placed_$mode.rpt

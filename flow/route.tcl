@@ -69,7 +69,7 @@ check_overflow $reports/congestion.rpt
 
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+with_vt_swap { repair_timing -setup -setup_margin 0 -skip_pin_swap }
 repair_timing -hold -hold_margin 12 {*}[layout_options hold_repair]
 apply_padding
 detailed_placement

@@ -6,23 +6,20 @@
 # take the slow clock-to-output. The constraints are the sign-off mode's,
 # copied without the driving cell, which names a cell of the slow library.
 # The abstract is written from the DEF by scripts/write_abstract.py.
-set kit     $::env(FLOW_HOME)/platforms/asap7
+source flow/libraries.tcl
 set results $::env(FLOW_RESULTS)
 set views   $::env(VIEW_DIR)
 set corner  $::env(VIEW_CORNER)
 set upper   [string toupper $corner]
 set_thread_count $::env(FLOW_THREADS)
 
-foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_${group}_LVT_${upper}_nldm_$date.lib.gz
-}
-read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_${upper}_nldm_220123.lib
+foreach library [corner_libraries $upper] { read_liberty $library }
 read_liberty $kit/lib/NLDM/fakeram_256x128.lib
 read_db $results/final.odb
 source $kit/setRC.tcl
 
 set ::clock_tree_built 1
-read_sdc $views/constraints/cfu_func.sdc
+read_sdc $views/constraints/[file tail [mode_constraints func]]
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------

@@ -16,7 +16,7 @@ proc judge {name ok detail} {
 }
 
 read_lef $kit/lef/asap7_tech_1x_201209.lef
-read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach flavour {L R SL} { read_lef $kit/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
 read_lef $kit/lef/fakeram_256x128.lef
 
 # -----------------------------------------------------------------------------

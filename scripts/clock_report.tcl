@@ -5,7 +5,7 @@
 # Reads the final DEF and its SPEF, and times one mode (CLOCK_MODE) at the
 # slow and fast corners. CHECK_CASE names a script that spoils the layout
 # before the checks, to show that they fail.
-set kit     $::env(FLOW_HOME)/platforms/asap7
+source flow/libraries.tcl
 set results [expr {[info exists ::env(CLOCK_RESULTS)] ? $::env(CLOCK_RESULTS) : "build/backend/results"}]
 set mode    [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
 set failed  0
@@ -25,7 +25,7 @@ proc stop {message} {
     exit 1
 }
 
-foreach file [list $results/final.def $results/final.spef constraints/cfu_$mode.sdc] {
+foreach file [list $results/final.def $results/final.spef [mode_constraints $mode]] {
     if {![file readable $file]} { stop "cannot read $file" }
 }
 
@@ -34,22 +34,19 @@ foreach file [list $results/final.def $results/final.spef constraints/cfu_$mode.
 # -----------------------------------------------------------------------------
 
 read_lef $kit/lef/asap7_tech_1x_201209.lef
-read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach lef $cell_lefs { read_lef $lef }
 read_lef $kit/lef/fakeram_256x128.lef
 define_corners ss ff
 foreach corner {ss ff} {
     set upper [string toupper $corner]
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_${group}_LVT_${upper}_nldm_$date.lib.gz
-    }
-    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_${upper}_nldm_220123.lib
+    foreach library [corner_libraries $upper] { read_liberty -corner $corner $library }
     read_liberty -corner $corner $kit/lib/NLDM/fakeram_256x128.lib
 }
 read_def $results/final.def
 foreach corner {ss ff} { read_spef -corner $corner $results/final.spef }
 
 set ::clock_tree_built 1
-read_sdc constraints/cfu_$mode.sdc
+read_sdc [mode_constraints $mode]
 set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_CASE)]} { source $::env(CHECK_CASE) }
 
@@ -143,7 +140,7 @@ foreach macro $macros {
 # Only where the mode's constraints limit the slew on clock paths. Every
 # pin of the trees counts: ports, buffers, gates and clock pins.
 set limit [expr {[info exists ::clock_slew_limit] ? $::clock_slew_limit : ""}]
-foreach file [list constraints/cfu_$mode.sdc constraints/cfu_common.sdc] {
+foreach file [list [mode_constraints $mode] constraints/cfu_common.sdc] {
     set handle [open $file]
     set text [read $handle]
     close $handle

@@ -5,9 +5,9 @@
 # Run as: openroad -exit scripts/handoff_sdc.tcl, with HANDOFF_MODE (func or
 # shift), HANDOFF_VIEWS (netlist and SPEF of both corners), HANDOFF_SDC,
 # HANDOFF_FIGURES (prefix of the figures written) and HANDOFF_READ: project
-# reads constraints/cfu_MODE.sdc as the flow does and writes HANDOFF_SDC,
+# reads the mode's project constraints as the flow does and writes HANDOFF_SDC,
 # handoff reads HANDOFF_SDC alone.
-set kit     $::env(FLOW_HOME)/platforms/asap7
+source flow/libraries.tcl
 set views   $::env(HANDOFF_VIEWS)
 set mode    $::env(HANDOFF_MODE)
 set origin  $::env(HANDOFF_READ)
@@ -26,10 +26,7 @@ read_lef $kit/lef/fakeram_256x128.lef
 define_corners ss ff
 foreach corner {ss ff} {
     set upper [string toupper $corner]
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_${group}_LVT_${upper}_nldm_$date.lib.gz
-    }
-    read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_${upper}_nldm_220123.lib
+    foreach library [corner_libraries $upper] { read_liberty -corner $corner $library }
     read_liberty -corner $corner $kit/lib/NLDM/fakeram_256x128.lib
 }
 read_verilog $views/cfu.v
@@ -45,13 +42,13 @@ foreach corner {ss ff} { read_spef -corner $corner $views/cfu_$corner.spef }
 # timer then writes what it holds, with every delay a number.
 if {$origin eq "project"} {
     set ::clock_tree_built 1
-    read_sdc constraints/cfu_$mode.sdc
+    read_sdc [mode_constraints $mode]
     set_propagated_clock [all_clocks]
     write_sdc -no_timestamp $handoff.body
     set in  [open $handoff.body]
     set out [open $handoff w]
     puts $out "# Hand-off constraints of cfu in mode $mode, written by the timer from"
-    puts $out "# constraints/cfu_$mode.sdc on the routed layout (scripts/handoff_sdc.tcl)."
+    puts $out "# [mode_constraints $mode] on the routed layout (scripts/handoff_sdc.tcl)."
     puts -nonewline $out [read $in]
     close $in
     close $out

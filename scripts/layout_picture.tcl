@@ -6,7 +6,7 @@
 # layout and the image.
 set kit $::env(FLOW_HOME)/platforms/asap7
 read_lef $kit/lef/asap7_tech_1x_201209.lef
-read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach flavour {L R SL} { read_lef $kit/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
 read_lef $kit/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 

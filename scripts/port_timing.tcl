@@ -8,7 +8,7 @@
 # Through the model the block stands as one cell in a wrapper with the same
 # ports, as the chip will see it, under the same constraints as the flat
 # netlist.
-set kit    $::env(FLOW_HOME)/platforms/asap7
+source flow/libraries.tcl
 set views  $::env(PORT_VIEWS)
 set corner $::env(PORT_CORNER)
 set upper  [string toupper $corner]
@@ -24,10 +24,7 @@ read_lef $kit/lef/fakeram_256x128.lef
 
 if {$model eq ""} {
     foreach flavour {L R SL} { read_lef $kit/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
-    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-        read_liberty $kit/lib/NLDM/asap7sc7p5t_${group}_LVT_${upper}_nldm_$date.lib.gz
-    }
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_LVT_${upper}_nldm_220123.lib
+    foreach library [corner_libraries $upper] { read_liberty $library }
     read_liberty $kit/lib/NLDM/fakeram_256x128.lib
     read_verilog $views/cfu.v
     link_design cfu
@@ -57,7 +54,7 @@ if {$model eq ""} {
     link_design cfu_chip
 }
 
-read_sdc $views/constraints/cfu_func.sdc
+read_sdc $views/constraints/[file tail [mode_constraints func]]
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
