@@ -13,10 +13,13 @@ work=$(realpath -m "$FLOW_RESULTS/..")/eqcheck_$stage
 rm -rf "$work"
 mkdir -p "$work/in"
 
+# The build's library set (FLOW_VT, release 1.0's LVT by default).
 libs=""
-for group in AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz OA_LVT_SS_nldm_211120.lib.gz \
-             SIMPLE_LVT_SS_nldm_211120.lib.gz SEQ_LVT_SS_nldm_220123.lib; do
-    libs="$libs $kit/asap7sc7p5t_$group"
+for flavour in ${FLOW_VT:-LVT}; do
+    for group in AO_${flavour}_SS_nldm_211120.lib.gz INVBUF_${flavour}_SS_nldm_220122.lib.gz OA_${flavour}_SS_nldm_211120.lib.gz \
+                 SIMPLE_${flavour}_SS_nldm_211120.lib.gz SEQ_${flavour}_SS_nldm_220123.lib; do
+        libs="$libs $kit/asap7sc7p5t_$group"
+    done
 done
 lib_flags=$(for lib in $libs $kit/fakeram_256x128.lib; do printf ' --lib %s' "$lib"; done)
 

@@ -3,7 +3,7 @@
 # =============================================================================
 
 lassign $argv design_file out_dir tracker_depth threads
-set kit $::env(FLOW_HOME)/platforms/asap7
+source flow/libraries.tcl
 file mkdir $out_dir
 
 # -----------------------------------------------------------------------------
@@ -26,22 +26,23 @@ if {[regexp {"inc"\s*:\s*\[([^\]]*)\]} $design -> inc_list]} {
 # Libraries
 # -----------------------------------------------------------------------------
 
-# LVT at SS only. The macro's Liberty comes last, because the first library
-# sets the units (ps, fF).
+# The build's library set at SS only (flow/libraries.tcl; release 1.0's is
+# LVT). The macro's Liberty comes last, because the first library sets the
+# units (ps, fF).
 set_thread_count $threads
-foreach group {AO_LVT_SS_nldm_211120.lib.gz INVBUF_LVT_SS_nldm_220122.lib.gz
-               OA_LVT_SS_nldm_211120.lib.gz SIMPLE_LVT_SS_nldm_211120.lib.gz
-               SEQ_LVT_SS_nldm_220123.lib} {
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_$group
-}
+foreach library [corner_libraries SS] { read_liberty $library }
 read_liberty $kit/lib/NLDM/fakeram_256x128.lib
 read_lef $kit/lef/asap7_tech_1x_201209.lef
-read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+foreach lef $cell_lefs { read_lef $lef }
 read_lef $kit/lef/fakeram_256x128.lef
 
 # DFFHQx4 has no scan twin, scan flops come only from the scan swap, and the
 # thin xp cells crowd the pins. Clock gates are kept as the RTL places them.
 set_dont_use {DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Logic is mapped to the base flavour alone; the others are left to the
+# layout's setup repair.
+if {[llength [swap_only_cells]]} { set_dont_use [swap_only_cells] }
 
 # -----------------------------------------------------------------------------
 # Sources and rules
@@ -68,7 +69,7 @@ set_keep_hierarchy -in_place $unit_modules
 # -----------------------------------------------------------------------------
 
 set ::cfu_scan_free 1
-read_sdc -read_dir /opt/signoff constraints/cfu_func.sdc
+read_sdc -read_dir /opt/signoff [mode_constraints func]
 
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
