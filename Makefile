@@ -17,9 +17,10 @@ VT_SET      ?= LVT
 CELL_LEFS   ?= asap7sc7p5t_28_L_1x_220121a.lef
 FUNC_SDC    ?= constraints/cfu_func.sdc
 SHIFT_SDC   ?= constraints/cfu_shift.sdc
+FLOW_SETTINGS ?=
 SDC         ?= constraints/cfu_common.sdc $(FUNC_SDC) $(SHIFT_SDC)
-FLOW_COMMON := flow/common.tcl flow/libraries.tcl $(SDC)
-SETTINGS    := vt=$(VT_SET) lefs=$(CELL_LEFS) func=$(FUNC_SDC) shift=$(SHIFT_SDC)
+FLOW_COMMON := flow/common.tcl flow/libraries.tcl $(SDC) $(FLOW_SETTINGS)
+SETTINGS    := vt=$(VT_SET) lefs=$(CELL_LEFS) func=$(FUNC_SDC) shift=$(SHIFT_SDC) settings=$(FLOW_SETTINGS)
 
 export FLOW_RESULTS := $(FLOW_DIR)/results
 export FLOW_REPORTS := $(FLOW_DIR)/reports
@@ -29,6 +30,7 @@ export FLOW_VT        := $(VT_SET)
 export FLOW_CELL_LEFS := $(CELL_LEFS)
 export FLOW_FUNC_SDC  := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
+export FLOW_SETTINGS
 
 .PHONY: ci synth floorplan place check-floorplan early equivalence ci-flow model bench test-checks FORCE
 
@@ -132,3 +134,4 @@ ci:
 include flow/dft.mk
 include flow/backend.mk
 include flow/nswp.mk
+include flow/g933.mk

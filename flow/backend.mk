@@ -211,8 +211,8 @@ rule-report: $(FINAL_DEF)
 	$(call own_check,rule_report,$(OPENROAD_PY) scripts/rule_report.py $(FINAL_DEF))
 
 clock-report: $(FINAL_DEF)
-	$(call own_check,clock_report_func,CLOCK_MODE=func openroad -no_splash -exit scripts/clock_report.tcl)
-	$(call own_check,clock_report_shift,CLOCK_MODE=shift openroad -no_splash -exit scripts/clock_report.tcl)
+	$(call own_check,clock_report_func,CLOCK_RESULTS=$(BACKEND_RESULTS) CLOCK_MODE=func openroad -no_splash -exit scripts/clock_report.tcl)
+	$(call own_check,clock_report_shift,CLOCK_RESULTS=$(BACKEND_RESULTS) CLOCK_MODE=shift openroad -no_splash -exit scripts/clock_report.tcl)
 
 vt-mix: $(FINAL_DEF)
 	$(call own_check,vt_mix,$(OPENROAD_PY) scripts/vt_mix.py $(FINAL_DEF))

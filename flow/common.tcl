@@ -25,6 +25,7 @@ foreach corner {ss ff} {
     }
     read_liberty -corner $corner $macro_lib
 }
+puts "libraries: [join [lmap library [corner_libraries SS] { file tail $library }] {, }] and their FF twins"
 
 # Repair keeps to the cells that synthesis may use, and sizes scan flops and
 # clock gates freely.
@@ -77,6 +78,7 @@ proc read_flow_constraints {{files {}}} {
     puts -nonewline $handle $messages
     close $handle
     puts -nonewline $messages
+    puts "constraints: [join $files {, }], core_clk period [get_property [get_clocks core_clk] period] ps"
     if {[regexp {not found|does nothing|\[ERROR} $messages]} {
         error "constraints: a name matches nothing, see $reports/read_constraints.rpt"
     }

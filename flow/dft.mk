@@ -33,9 +33,10 @@ $(DFT_DIR)/results/5_place.v: $(DFT_DIR)/results/5_place.odb flow/write_netlist.
 	FLOW_RESULTS=$(DFT_DIR)/results FLOW_REPORTS=$(DFT_DIR)/reports FLOW_THREADS=$(DFT_THREADS) \
 	    $(LAYOUT) -log $(DFT_DIR)/reports/write_netlist.log flow/write_netlist.tcl > /dev/null
 
-# The kit models its cells under RVT names only, with the same functions.
+# The kit models its cells under RVT names only, with the same functions in
+# every flavour.
 $(DFT_DIR)/cfu_placed.v: $(DFT_DIR)/results/5_place.v
-	sed 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' $< > $@
+	sed 's/_ASAP7_75t_S\?L\b/_ASAP7_75t_R/g' $< > $@
 
 ifneq ($(DFT_CASE),)
 $(DFT_WORK)/cfu_placed.v: $(DFT_DIR)/cfu_placed.v $(DFT_CASE) FORCE

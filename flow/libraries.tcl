@@ -44,6 +44,17 @@ proc swap_only_cells {} {
     return $patterns
 }
 
+# A build's own settings file (FLOW_SETTINGS) may set values that the stages
+# ask for by name. Without it every stage keeps its own default.
+array set flow_settings {}
+if {[flow_setting FLOW_SETTINGS ""] ne ""} { source [flow_setting FLOW_SETTINGS ""] }
+
+proc setting {name default} {
+    global flow_settings
+    if {[info exists flow_settings($name)]} { return $flow_settings($name) }
+    return $default
+}
+
 # The constraint file of a mode.
 proc mode_constraints {mode} {
     switch -- $mode {

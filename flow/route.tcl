@@ -43,6 +43,7 @@ if {!$reserved} { error "route: the reserved-track obstructions are missing" }
 set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.1
 set_global_routing_layer_adjustment M4-M7 0.05
+foreach {layer value} [setting routing_layer_adjustments {}] { set_global_routing_layer_adjustment $layer $value }
 
 # Overflow left by the global router counts as a failure of the stage.
 proc check_overflow {report} {
