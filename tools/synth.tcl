@@ -31,6 +31,7 @@ if {[regexp {"inc"\s*:\s*\[([^\]]*)\]} $design -> inc_list]} {
 # units (ps, fF).
 set_thread_count $threads
 foreach library [corner_libraries SS] { read_liberty $library }
+puts "synthesis: libraries [join [lmap library [corner_libraries SS] { file tail $library }] {, }]"
 read_liberty $kit/lib/NLDM/fakeram_256x128.lib
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -70,6 +71,7 @@ set_keep_hierarchy -in_place $unit_modules
 
 set ::cfu_scan_free 1
 read_sdc -read_dir /opt/signoff [mode_constraints func]
+puts "synthesis: constraints [mode_constraints func], core_clk period [get_property [get_clocks core_clk] period] ps"
 
 synthesize -stages $out_dir/stages
 report_results > $out_dir/results.rpt
