@@ -11,3 +11,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 010,2026-12-24,994a302,release 1.0: make signoff and --release on a clean clone (PASS),0.079,0.000,0.010,0,0,19132,42988
 011,2026-12-24,4ed3b89,ECO nswp on release 1.0's layout: signed off (PASS); 9 cells added 3 removed,0.079,0.000,0.010,0,0,19132,42994
 012,2026-12-24,1fd650d,release 1.1: make signoff (both releases) and --release on a clean clone (PASS),0.079,0.000,0.010,0,0,19132,42994
+013,2026-12-24,47f3525,release 1.0 and 1.1 rebuilt with flow variables: checksums equal,0.064,0.000,0.007,0,0,19132,42994
