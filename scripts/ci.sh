@@ -42,6 +42,10 @@ export QT_QPA_PLATFORM=offscreen
 step bench        signoff_step signoff/cfu.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench
 step nswp_source  make nswp-source
 step nswp_bench   signoff_step signoff/cfu_nswp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-nswp
+step g933_lock    signoff_step signoff/cfu_g933.toml --only lock --out build/ci/signoff-g933
+step g933_place   make g933-place
+step g933_floorplan make g933-check-floorplan
+step g933_early   make g933-early
 step place        make synth place
 step floorplan    make check-floorplan
 step check_cases  make test-checks

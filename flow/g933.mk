@@ -1,0 +1,51 @@
+# =============================================================================
+# g933.mk : release 1.2, the 933 MHz grade of release 1.1
+# =============================================================================
+
+# The grade is a new layout of release 1.1's patched RTL, built by the same
+# stages as release 1.0 in a folder of its own, with LVT as the base and
+# SLVT for setup repair, and the grade's constraints at 1.070 ns.
+G933_DIR      := build/g933
+G933_RESULTS  := $(G933_DIR)/backend/results
+G933_REPORTS  := $(G933_DIR)/backend/reports
+G933_SETTINGS := DESIGN=$(NSWP_DESIGN) FLOW_DIR=$(G933_DIR)/flow BACKEND_DIR=$(G933_DIR)/backend \
+                 VT_SET='LVT SLVT' \
+                 CELL_LEFS='asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef' \
+                 FUNC_SDC=constraints/cfu_g933_func.sdc SHIFT_SDC=constraints/cfu_g933_shift.sdc \
+                 SDC='constraints/cfu_common.sdc constraints/cfu_g933_func.sdc constraints/cfu_g933_shift.sdc constraints/cfu_shift.sdc' \
+                 FLOW_SETTINGS=flow/g933.tcl VIEW_COMMITTED=views/release-1.2
+G933_MAKE     := $(MAKE) --no-print-directory $(G933_SETTINGS)
+
+.PHONY: g933-synth g933-place g933-check-floorplan g933-early g933-cts g933-route g933-eco g933-finish g933-gds \
+        g933-views g933-test-views g933-copy-views g933-layout-checks g933-equivalence g933-dft g933-signoff g933-picture
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+# Each stage of the release flow, run again only when its inputs change.
+g933-synth g933-place g933-cts g933-route g933-eco g933-finish g933-gds: nswp-source
+	$(G933_MAKE) $(patsubst g933-%,%,$@)
+
+# Floorplan and scan targets, and sign-off's early check, on the placed layout
+g933-check-floorplan: g933-place
+	$(G933_MAKE) check-floorplan
+
+g933-early: g933-place
+	signoff run signoff/cfu_g933.toml --early $(G933_DIR)/flow/placed.def --out $(G933_DIR)/early
+
+# -----------------------------------------------------------------------------
+# Views and own scripts
+# -----------------------------------------------------------------------------
+
+g933-views g933-test-views g933-copy-views g933-layout-checks: g933-gds
+	$(G933_MAKE) $(patsubst g933-%,%,$@)
+
+# The final netlist against the patched RTL, scan held off
+g933-equivalence: g933-finish
+	$(G933_MAKE) equivalence-final
+
+# Scan shift through every chain and the reset from unknown state, on the
+# final netlist and on the patched RTL
+g933-dft: g933-finish
+	$(G933_MAKE) scan-sim scan-rules xsim DFT_DIR=$(G933_DIR)/dft DFT_SOURCE=$(G933_RESULTS)/final.odb
