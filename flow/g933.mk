@@ -49,3 +49,21 @@ g933-equivalence: g933-finish
 # final netlist and on the patched RTL
 g933-dft: g933-finish
 	$(G933_MAKE) scan-sim scan-rules xsim DFT_DIR=$(G933_DIR)/dft DFT_SOURCE=$(G933_RESULTS)/final.odb
+
+# -----------------------------------------------------------------------------
+# Gap
+# -----------------------------------------------------------------------------
+
+# Release 1.1's routed layout timed under the grade's constraints in each
+# mode, and its failing endpoints by unit and class of path.
+.PHONY: g933-gap
+
+g933-gap: $(NSWP_RESULTS)/final.def
+	@mkdir -p $(G933_DIR)/gap
+	for mode in func shift; do \
+	    FLOW_FUNC_SDC=constraints/cfu_g933_func.sdc FLOW_SHIFT_SDC=constraints/cfu_g933_shift.sdc \
+	    GAP_DEF=$(NSWP_RESULTS)/final.def GAP_SPEF=$(NSWP_RESULTS)/final.spef GAP_MODE=$$mode \
+	    GAP_OUT=$(G933_DIR)/gap/gap_$$mode.jsonl openroad -no_splash -exit scripts/gap_paths.tcl \
+	        > $(G933_DIR)/gap/gap_$$mode.log 2>&1 || { tail -5 $(G933_DIR)/gap/gap_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/gap_table.py --table $(G933_DIR)/gap/gap_table.rst $(G933_DIR)/gap/gap_func.jsonl $(G933_DIR)/gap/gap_shift.jsonl
