@@ -18,9 +18,10 @@ CELL_LEFS   ?= asap7sc7p5t_28_L_1x_220121a.lef
 FUNC_SDC    ?= constraints/cfu_func.sdc
 SHIFT_SDC   ?= constraints/cfu_shift.sdc
 FLOW_SETTINGS ?=
+PIN_SOURCE  ?=
 SDC         ?= constraints/cfu_common.sdc $(FUNC_SDC) $(SHIFT_SDC)
 FLOW_COMMON := flow/common.tcl flow/libraries.tcl $(SDC) $(FLOW_SETTINGS)
-SETTINGS    := vt=$(VT_SET) lefs=$(CELL_LEFS) func=$(FUNC_SDC) shift=$(SHIFT_SDC) settings=$(FLOW_SETTINGS)
+SETTINGS    := vt=$(VT_SET) lefs=$(CELL_LEFS) func=$(FUNC_SDC) shift=$(SHIFT_SDC) settings=$(FLOW_SETTINGS) pins=$(PIN_SOURCE)
 
 export FLOW_RESULTS := $(FLOW_DIR)/results
 export FLOW_REPORTS := $(FLOW_DIR)/reports
@@ -31,6 +32,7 @@ export FLOW_CELL_LEFS := $(CELL_LEFS)
 export FLOW_FUNC_SDC  := $(FUNC_SDC)
 export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 export FLOW_SETTINGS
+export FLOW_PIN_SOURCE := $(PIN_SOURCE)
 
 .PHONY: ci synth floorplan place check-floorplan early equivalence ci-flow model bench test-checks FORCE
 
@@ -42,8 +44,8 @@ export FLOW_SETTINGS
 # stage runs again when an input's content changes, not its date.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.$$$$; { sha256sum $(1); echo "$(2)"; } | sha256sum > $$new; \
+	    cmp -s $$new $@ && rm $$new || mv $$new $@
 endef
 
 $(STAMPS)/synth.sha: FORCE
@@ -51,7 +53,7 @@ $(STAMPS)/synth.sha: FORCE
 $(STAMPS)/1_setup.sha: $(FLOW_NETLIST) FORCE
 	$(call stamp,$(FLOW_NETLIST) flow/setup.tcl $(FLOW_COMMON),$(SETTINGS))
 $(STAMPS)/2_floorplan.sha: $(FLOW_RESULTS)/1_setup.odb FORCE
-	$(call stamp,$(FLOW_RESULTS)/1_setup.odb flow/floorplan.tcl $(FLOW_COMMON),$(SETTINGS))
+	$(call stamp,$(FLOW_RESULTS)/1_setup.odb flow/floorplan.tcl $(FLOW_COMMON) $(PIN_SOURCE),$(SETTINGS))
 $(STAMPS)/3_scan.sha: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 	$(call stamp,$(FLOW_RESULTS)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON),$(SETTINGS))
 $(STAMPS)/4_pdn.sha: $(FLOW_RESULTS)/3_scan.odb FORCE

@@ -25,8 +25,8 @@ SIGNOFF_JOBS    ?= 4
 
 define backend_stamp
 	@mkdir -p $(BACKEND_STAMPS)
-	@{ sha256sum $(1); echo "$(SETTINGS)"; } | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.$$$$; { sha256sum $(1); echo "$(SETTINGS)"; } | sha256sum > $$new; \
+	    cmp -s $$new $@ && rm $$new || mv $$new $@
 endef
 
 $(BACKEND_STAMPS)/5_place.sha: $(FLOW_RESULTS)/5_place.odb FORCE
@@ -260,11 +260,13 @@ signoff: $(FINAL_GDS) $(FINAL_DEF)
 # Picture
 # -----------------------------------------------------------------------------
 
+PICTURE_NAME ?= cfu
+
 picture: $(FINAL_DEF)
 	@mkdir -p doc/images $(BACKEND_REPORTS)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=doc/images/cfu_routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=doc/images/$(PICTURE_NAME)_routed.png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(BACKEND_REPORTS)/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def_in=$(FINAL_DEF) -rd png_out=doc/images/cfu_layout.png \
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def_in=$(FINAL_DEF) -rd png_out=doc/images/$(PICTURE_NAME)_layout.png \
 	    -r scripts/layout_overview.py > $(BACKEND_REPORTS)/overview.log 2>&1 \
 	    || { tail -5 $(BACKEND_REPORTS)/overview.log; exit 1; }
 	grep -E '^layout_overview: (pins|wrote)' $(BACKEND_REPORTS)/overview.log

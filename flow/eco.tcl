@@ -25,6 +25,16 @@ proc extract {} {
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
     write_spef $results/eco.spef
     foreach corner {ss ff} { read_spef -corner $corner $results/eco.spef }
+
+    # Port budgets count from the mean clock arrival on the wires known when
+    # the constraints are read, so a build may read them again on the
+    # extracted wires, as sign-off does.
+    if {[setting constraints_after_extraction 0]} {
+        read_flow_constraints
+        set_propagated_clock [all_clocks]
+        unset_path_exceptions -hold -from [get_ports {core_rst_n apb_rst_n}]
+        add_macro_hold_margin
+    }
 }
 
 proc slack_line {label} {
@@ -131,7 +141,7 @@ while {([missed] || $retuned) && $rounds < 2} {
 
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc_$rounds.rpt -bottom_routing_layer M2 -top_routing_layer M7
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    filler_placement [filler_cells]
     global_connect
 
     extract

@@ -37,6 +37,10 @@ write_sdc $results/final.sdc
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $results/final.spef
 foreach corner {ss ff} { read_spef -corner $corner $results/final.spef }
+if {[setting constraints_after_extraction 0]} {
+    read_flow_constraints
+    set_propagated_clock [all_clocks]
+}
 
 # -----------------------------------------------------------------------------
 # Reports

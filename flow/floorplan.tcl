@@ -155,6 +155,35 @@ set_io_pin_constraint -pin_names [ports_matching {apb_* core_rst_n scan_*}] -reg
 set_io_pin_constraint -pin_names core_clk -region bottom:0.5-3
 # Two M6 pitches between pins, because the router cannot fit a via to an edge
 # pin 0.096 um from its neighbour.
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0.4 -min_distance 0.128
+set pin_source [flow_setting FLOW_PIN_SOURCE ""]
+if {$pin_source eq ""} {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 0.4 -min_distance 0.128
+} else {
+    # A drop-in build takes every signal pin, with its layer, shape and
+    # place, from the released floorplan, since the pin placer follows the
+    # netlist and would move them.
+    set block [ord::get_db_block]
+    set handle [open $pin_source]
+    set text [read $handle]
+    close $handle
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] || $units != [$block getDbUnitsPerMicron]} {
+        error "floorplan: $pin_source is not in the block's units"
+    }
+    set pattern {- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+    set copied 0
+    foreach {whole name layer x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern $text] {
+        set term [$block findBTerm $name]
+        if {$term eq "NULL"} { error "floorplan: $pin_source has pin $name, which the block lacks" }
+        foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+        set pin [odb::dbBPin_create $term]
+        odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        $pin setPlacementStatus PLACED
+        incr copied
+    }
+    set signals 0
+    foreach term [$block getBTerms] { if {[$term getSigType] ni {POWER GROUND}} { incr signals } }
+    if {$copied != $signals} { error "floorplan: $copied pins copied from $pin_source for $signals signal ports" }
+    puts "floorplan: $copied pins copied from $pin_source"
+}
 
 save_stage 2_floorplan

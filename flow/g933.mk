@@ -7,13 +7,14 @@
 # SLVT for setup repair, and the grade's constraints at 1.070 ns.
 G933_DIR      := build/g933
 G933_RESULTS  := $(G933_DIR)/backend/results
+G933_PINS     := $(FLOW_RESULTS)/2_floorplan.def
 G933_REPORTS  := $(G933_DIR)/backend/reports
 G933_SETTINGS := DESIGN=$(NSWP_DESIGN) FLOW_DIR=$(G933_DIR)/flow BACKEND_DIR=$(G933_DIR)/backend \
                  VT_SET='LVT SLVT' \
                  CELL_LEFS='asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef' \
                  FUNC_SDC=constraints/cfu_g933_func.sdc SHIFT_SDC=constraints/cfu_g933_shift.sdc \
                  SDC='constraints/cfu_common.sdc constraints/cfu_g933_func.sdc constraints/cfu_g933_shift.sdc constraints/cfu_shift.sdc' \
-                 FLOW_SETTINGS=flow/g933.tcl VIEW_COMMITTED=views/release-1.2
+                 FLOW_SETTINGS=flow/g933.tcl PIN_SOURCE=$(G933_PINS) VIEW_COMMITTED=views/release-1.2
 G933_MAKE     := $(MAKE) --no-print-directory $(G933_SETTINGS)
 
 .PHONY: g933-synth g933-place g933-check-floorplan g933-early g933-cts g933-route g933-eco g933-finish g933-gds \
@@ -23,8 +24,9 @@ G933_MAKE     := $(MAKE) --no-print-directory $(G933_SETTINGS)
 # Layout
 # -----------------------------------------------------------------------------
 
-# Each stage of the release flow, run again only when its inputs change.
-g933-synth g933-place g933-cts g933-route g933-eco g933-finish g933-gds: nswp-source
+# Each stage of the release flow, run again only when its inputs change. The
+# pins are release 1.0's, taken from its floorplan.
+g933-synth g933-place g933-cts g933-route g933-eco g933-finish g933-gds: nswp-source $(FLOW_RESULTS)/2_floorplan.odb
 	$(G933_MAKE) $(patsubst g933-%,%,$@)
 
 # Floorplan and scan targets, and sign-off's early check, on the placed layout
@@ -40,6 +42,10 @@ g933-early: g933-place
 
 g933-views g933-test-views g933-copy-views g933-layout-checks: g933-gds
 	$(G933_MAKE) $(patsubst g933-%,%,$@)
+
+# Pictures of the grade's layout, SLVT cells marked
+g933-picture: g933-finish
+	$(G933_MAKE) picture PICTURE_NAME=cfu_g933
 
 # The final netlist against the patched RTL, scan held off
 g933-equivalence: g933-finish

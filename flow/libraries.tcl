@@ -44,6 +44,15 @@ proc swap_only_cells {} {
     return $patterns
 }
 
+# Filler cells of every flavour in the set, since the legalizer fills a gap
+# beside a cell with a filler of its implant.
+proc filler_cells {} {
+    global vt_set vt_suffix
+    set cells {}
+    foreach flavour $vt_set { lappend cells FILLER$vt_suffix($flavour) FILLERxp5$vt_suffix($flavour) }
+    return $cells
+}
+
 # A build's own settings file (FLOW_SETTINGS) may set values that the stages
 # ask for by name. Without it every stage keeps its own default.
 array set flow_settings {}

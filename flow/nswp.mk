@@ -19,10 +19,13 @@ NSWP_BASE    := $(shell find rtl tb -type f | sort)
 # order, to a copy that is made again whenever a source or a patch changes.
 nswp-source: $(NSWP_SRC)/patched.sha
 
+# Builds that run side by side each ask for the copy, so it is made under a
+# lock.
 $(NSWP_SRC)/patched.sha: FORCE
 	@mkdir -p $(NSWP_DIR)
-	@sha256sum $(NSWP_BASE) $(NSWP_PATCHES) | sha256sum > $(NSWP_DIR)/source.sha.new
-	@if cmp -s $(NSWP_DIR)/source.sha.new $@; then rm $(NSWP_DIR)/source.sha.new; else \
+	@exec 9> $(NSWP_DIR)/source.lock && flock 9 && \
+	sha256sum $(NSWP_BASE) $(NSWP_PATCHES) | sha256sum > $(NSWP_DIR)/source.sha.new && \
+	if cmp -s $(NSWP_DIR)/source.sha.new $@; then rm $(NSWP_DIR)/source.sha.new; else \
 	    rm -rf $(NSWP_SRC) && mkdir -p $(NSWP_SRC) && cp -r rtl tb $(NSWP_SRC)/ && \
 	    for patch in $(NSWP_PATCHES); do patch -s -p1 -d $(NSWP_SRC) < $$patch || exit 1; done && \
 	    mv $(NSWP_DIR)/source.sha.new $@ && echo "nswp: patched copy in $(NSWP_SRC)"; fi
@@ -47,12 +50,12 @@ nswp-synth: $(NSWP_SYNTH)
 
 $(NSWP_STAMPS)/synth.sha: nswp-source FORCE
 	@mkdir -p $(NSWP_STAMPS)
-	@sha256sum $(NSWP_SRC)/patched.sha $(NSWP_DESIGN) tools/synth.tcl tools/synth_units.tcl tools/tools.mk $(SDC) | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.$$$$; sha256sum $(NSWP_SRC)/patched.sha $(NSWP_DESIGN) tools/synth.tcl tools/synth_units.tcl tools/tools.mk $(SDC) | sha256sum > $$new; \
+	    cmp -s $$new $@ && rm $$new || mv $$new $@
 $(NSWP_STAMPS)/released.sha: $(FLOW_NETLIST) FORCE
 	@mkdir -p $(NSWP_STAMPS)
-	@sha256sum $(FLOW_NETLIST) $(DESIGN) tools/synth.tcl tools/synth_units.tcl tools/tools.mk $(SDC) | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.$$$$; sha256sum $(FLOW_NETLIST) $(DESIGN) tools/synth.tcl tools/synth_units.tcl tools/tools.mk $(SDC) | sha256sum > $$new; \
+	    cmp -s $$new $@ && rm $$new || mv $$new $@
 
 # The patched RTL, synthesised whole by the same script, flat and by unit
 $(NSWP_NETLIST): $(NSWP_STAMPS)/synth.sha
@@ -95,8 +98,8 @@ $(NSWP_STAMPS)/start.sha: $(FINAL_DEF) FORCE
 	@cmp -s $@.check eco/nswp/release-1.0.sha256 || { echo "nswp: $(FINAL_DEF) differs from release 1.0:"; \
 	    cat $@.check eco/nswp/release-1.0.sha256; exit 1; }
 	@echo "nswp: release 1.0 rebuilt, final DEF $$(cut -c1-16 $@.check)... as released"
-	@sha256sum $(BACKEND_RESULTS)/final.odb $(BACKEND_RESULTS)/final.v | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@new=$@.$$$$; sha256sum $(BACKEND_RESULTS)/final.odb $(BACKEND_RESULTS)/final.v | sha256sum > $$new; \
+	    cmp -s $$new $@ && rm $$new || mv $$new $@
 
 $(NSWP_RESULTS)/start.odb: $(NSWP_STAMPS)/start.sha
 	@mkdir -p $(NSWP_RESULTS) $(NSWP_REPORTS)

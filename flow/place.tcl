@@ -13,6 +13,21 @@ check_macros
 # Global placement
 # -----------------------------------------------------------------------------
 
+# A build's settings may keep groups of cells inside a list of boxes, in um.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach {name pattern boxes} [setting placement_regions {}] {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes { odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }] }
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} { $group addInst $inst; incr members }
+    }
+    if {!$members} { error "place: region $name: $pattern matches no cell" }
+    puts "place: region $name holds $members cells"
+}
+
 apply_padding
 global_placement -timing_driven -density 0.68 -pad_left 1 -pad_right 1
 

@@ -44,6 +44,9 @@ set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3 0.1
 set_global_routing_layer_adjustment M4-M7 0.05
 foreach {layer value} [setting routing_layer_adjustments {}] { set_global_routing_layer_adjustment $layer $value }
+foreach {layer box value} [setting routing_region_adjustments {}] {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment $value
+}
 
 # Overflow left by the global router counts as a failure of the stage.
 proc check_overflow {report} {
@@ -107,7 +110,7 @@ check_antennas -report_file $reports/antenna.rpt
 # -----------------------------------------------------------------------------
 
 # Fillers only: decap cells placed after routing can break spacing to wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+filler_placement [filler_cells]
 global_connect
 check_placement -verbose
 
