@@ -29,6 +29,7 @@ UNITS = [
     ("u_apb",    "#393b79"),
 ]
 TOP_LEVEL = ("top level", "#000000")
+SLVT = ("SLVT cells", "#ff00ff", "_ASAP7_75t_SL")
 CLOCK_TREE = ("clock tree", "#8c8c8c")
 
 MACRO_ROLES = [
@@ -319,7 +320,8 @@ scale = (image_width - left - right) / die_width
 die_box = pya.QRectF(left, top, die_width * scale, die_height * scale)
 bottom_of_die = top + die_height * scale
 legend_top = bottom_of_die + 110
-image_height = int(legend_top + 92)
+slvt_cells = [cell for cell in cells if cell[1].endswith(SLVT[2])]
+image_height = int(legend_top + 92 + (22 if slvt_cells else 0))
 
 
 def to_image(x, y):
@@ -377,6 +379,12 @@ for key in colours:
             continue
         px, py = to_image(x, y + height)
         painter.drawRect(pya.QRectF(px, py, width * scale, height * scale))
+
+# SLVT cells over their unit's colour
+painter.setBrush(pya.QBrush(pya.QColor(SLVT[1])))
+for name, master, x, y, width, height in slvt_cells:
+    px, py = to_image(x, y + height)
+    painter.drawRect(pya.QRectF(px, py, width * scale, height * scale))
 
 # Macros
 for name, master, x, y, width, height in macros:
@@ -536,6 +544,17 @@ for kind, (text, colour) in PIN_KINDS.items():
     painter.setPen(pya.QPen(text_colour))
     painter.drawText(pya.QPointF(x + swatch + 6, y + swatch - 1), text)
     x += swatch + 6 + text_width(legend_font, text) + 22
+
+if slvt_cells:
+    y += 22
+    no_pen()
+    painter.setBrush(pya.QBrush(pya.QColor(SLVT[1])))
+    painter.drawRect(pya.QRectF(left, y, swatch, swatch))
+    painter.setPen(pya.QPen(text_colour))
+    share = 100.0 * len(slvt_cells) / len(cells)
+    painter.drawText(pya.QPointF(left + swatch + 6, y + swatch - 1),
+                     f"{SLVT[0]}, drawn over their unit's colour: {len(slvt_cells)} of {len(cells)} cells ({share:.1f}%)")
+print(f"layout_overview: {len(slvt_cells)} SLVT cells marked")
 
 painter.end()
 image.setText("Software", "scripts/layout_overview.py")
