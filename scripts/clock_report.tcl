@@ -100,7 +100,9 @@ foreach clock {core_clk apb_clk} {
             [format "%.1f ps latest arrival (at most %.0f)" $late_most $most_insertion]
         judge "skew_${clock}_${mode}_$corner" [expr {$skew <= $most_skew}] \
             [format "%.1f ps between the earliest and latest sink, macros included (at most %.0f)" $skew $most_skew]
-        set mean [expr {([join $values +]) / double([llength $values])}]
+        set sum 0.0
+        foreach value $values { set sum [expr {$sum + $value}] }
+        set mean [expr {$sum / [llength $values]}]
         puts [format "%-5s %-30s %s" note "mean_${clock}_${mode}_$corner" [format "%.1f ps mean arrival over %d sinks" $mean [llength $values]]]
         dict set arrivals $clock $corner $middles
     }
