@@ -74,6 +74,9 @@ proc worst_path {port clock arc} {
     set failed [catch { {*}$command -format json -fields {slew cap} } message]
     set text [sta::redirect_string_end]
     if {$failed} { error "port_timing: $port $arc: $message" }
+    # The timer's warnings (no common period of core_clk and apb_clk at the
+    # 933 MHz grade) land in the same text once.
+    regsub -all -line {^\[WARNING [^\n]*\n?} $text "" text
     return $text
 }
 
