@@ -73,3 +73,25 @@ g933-gap: $(NSWP_RESULTS)/final.def
 	        > $(G933_DIR)/gap/gap_$$mode.log 2>&1 || { tail -5 $(G933_DIR)/gap/gap_$$mode.log; exit 1; }; \
 	done
 	python3 scripts/gap_table.py --table $(G933_DIR)/gap/gap_table.rst $(G933_DIR)/gap/gap_func.jsonl $(G933_DIR)/gap/gap_shift.jsonl
+
+# -----------------------------------------------------------------------------
+# Sign-off of release 1.2
+# -----------------------------------------------------------------------------
+
+# The drop-in check compares the grade's pins with release 1.1's layout.
+.PHONY: g933-leakage
+
+g933-leakage: g933-finish
+	LEAKAGE_DEF=$(G933_RESULTS)/final.def openroad -no_splash -exit scripts/leakage.tcl > $(G933_DIR)/leakage.txt 2>&1; \
+	    status=$$?; grep -E '^(note|FAIL) ' $(G933_DIR)/leakage.txt; exit $$status
+
+g933-signoff: g933-gds $(NSWP_RESULTS)/final.def
+	@mkdir -p $(G933_DIR)/signoff
+	status=0; \
+	$(MAKE) --no-print-directory g933-views || status=1; \
+	signoff run signoff/cfu_g933.toml --out $(G933_DIR)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory g933-layout-checks || status=1; \
+	$(MAKE) --no-print-directory g933-equivalence || status=1; \
+	$(MAKE) --no-print-directory g933-dft || status=1; \
+	$(MAKE) --no-print-directory g933-leakage || status=1; \
+	exit $$status
