@@ -254,18 +254,6 @@ release-signoff: $(FINAL_GDS) $(FINAL_DEF)
 	$(MAKE) --no-print-directory scan-sim scan-rules xsim DFT_DIR=$(BACKEND_DIR)/dft DFT_SOURCE=$(BACKEND_RESULTS)/final.odb || status=1; \
 	exit $$status
 
-# All three releases from synthesis on, in a clean checkout. The shared
-# sources are made first. Release 1.0 and the ECO of release 1.1 on it are
-# built beside the grade's layout, and the three sign-offs then run side by
-# side, each with SIGNOFF_JOBS jobs.
-signoff:
-	$(MAKE) --no-print-directory nswp-source $(FLOW_RESULTS)/2_floorplan.odb
-	$(MAKE) --no-print-directory -j 2 -O release-layouts g933-gds
-	$(MAKE) --no-print-directory -k -j 3 -O release-signoff nswp-signoff g933-signoff
-
-.PHONY: release-layouts release-signoff
-release-layouts: $(FINAL_GDS) $(NSWP_RESULTS)/final.gds nswp-synth
-
 # -----------------------------------------------------------------------------
 # Picture
 # -----------------------------------------------------------------------------
