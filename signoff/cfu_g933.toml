@@ -115,7 +115,7 @@ reason = "read data and error are held behind the acknowledge, and the APB side 
 # each rail, VSS offset from VDD by half a pitch in x and y. One feed point
 # stands for each bump.
 [power]
-workload    = "test=workload"
+workload    = "test=workload,period_ns=1.07"
 sources.VDD = [["M9",  27.60,  25.0], ["M9",  78.80,  25.0], ["M9", 130.00,  25.0], ["M9", 181.20,  25.0], ["M9", 232.40,  25.0],
                ["M9",  27.60,  75.0], ["M9",  78.80,  75.0], ["M9", 130.00,  75.0], ["M9", 181.20,  75.0], ["M9", 232.40,  75.0],
                ["M9",  27.60, 125.0], ["M9",  78.80, 125.0], ["M9", 130.00, 125.0], ["M9", 181.20, 125.0], ["M9", 232.40, 125.0]]
