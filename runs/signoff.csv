@@ -15,6 +15,22 @@ cfu,setup_slack_ns,0.078738
 cfu,synth_cells,37866
 cfu,timed_endpoints,35854
 cfu,wire_length_um,464343
+cfu_g933,bench_cycles_per_command,7.5397
+cfu_g933,bench_idle_issue_cycles,8
+cfu_g933,bench_reissue_gap_cycles,8
+cfu_g933,cell_area_um2,6582.55
+cfu_g933,core_area_um2,35777.6
+cfu_g933,die_area_um2,36279.7
+cfu_g933,excepted_endpoints,336
+cfu_g933,exceptions,14
+cfu_g933,hold_slack_ns,0.010328
+cfu_g933,max_delays_ns,11.07
+cfu_g933,period_ns,1.07
+cfu_g933,power_mw,55.7522
+cfu_g933,setup_slack_ns,0.044022
+cfu_g933,synth_cells,38721
+cfu_g933,timed_endpoints,35862
+cfu_g933,wire_length_um,466395
 cfu_nswp,bench_cycles_per_command,7.5385
 cfu_nswp,bench_idle_issue_cycles,8
 cfu_nswp,bench_reissue_gap_cycles,10
