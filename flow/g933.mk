@@ -94,4 +94,33 @@ g933-signoff: g933-gds $(NSWP_RESULTS)/final.def
 	$(MAKE) --no-print-directory g933-equivalence || status=1; \
 	$(MAKE) --no-print-directory g933-dft || status=1; \
 	$(MAKE) --no-print-directory g933-leakage || status=1; \
+	$(MAKE) --no-print-directory g933-check-release || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Released files of release 1.2
+# -----------------------------------------------------------------------------
+
+# The final DEF, the netlist, both SPEFs and both hand-off SDCs of a rebuild
+# against the checksums of release 1.2's release run; the SDCs are also
+# committed beside the abstract and the Liberty models. The GDS is left out,
+# since it holds the time it was written.
+G933_VIEWS    := $(G933_DIR)/backend/views
+G933_RELEASED := $(G933_RESULTS)/final.def $(G933_VIEWS)/cfu.v $(G933_VIEWS)/cfu_ss.spef $(G933_VIEWS)/cfu_ff.spef \
+                 $(G933_VIEWS)/sdc/cfu_func.sdc $(G933_VIEWS)/sdc/cfu_shift.sdc
+G933_SUMS     ?= views/release-1.2/release-1.2.sha256
+
+.PHONY: g933-check-release g933-copy-release
+
+g933-check-release: g933-views
+	@{ for file in $(G933_RELEASED); do sha256sum $$file | sed "s# .*#  $$(basename $$file)#"; done; } > $(G933_DIR)/release-1.2.check
+	@cmp -s $(G933_DIR)/release-1.2.check $(G933_SUMS) || { echo "g933-check-release: the rebuild differs from release 1.2:"; \
+	    diff $(G933_DIR)/release-1.2.check $(G933_SUMS); exit 1; }
+	@for mode in func shift; do cmp -s $(G933_VIEWS)/sdc/cfu_$$mode.sdc views/release-1.2/cfu_$$mode.sdc || \
+	    { echo "g933-check-release: views/release-1.2/cfu_$$mode.sdc differs from the rebuilt one"; exit 1; }; done
+	@echo "g933-check-release: final DEF, netlist, SPEF and SDC of release 1.2 as released"
+
+# Writes the checksums and copies the SDCs, after a release run
+g933-copy-release: g933-views
+	@{ for file in $(G933_RELEASED); do sha256sum $$file | sed "s# .*#  $$(basename $$file)#"; done; } > $(G933_SUMS)
+	cp $(G933_VIEWS)/sdc/cfu_func.sdc $(G933_VIEWS)/sdc/cfu_shift.sdc views/release-1.2/
