@@ -343,3 +343,113 @@ scripts, which gave SIGNOFF PASS with 30 checks passed.
        through all 8 chains, shift hold at FF is +10.5 ps, and chain 5
        holds 1,147 flops and inverts, as the chain table of CFU block
        integration, section 7, gives it.
+
+5 Release 1.2
+=============
+
+The plan of release 1.2, the 933 MHz grade of release 1.1 (CFU
+specification, section 14), was reviewed by reading the plan against the
+flow's scripts, the project's checks and release 1.0's figures. Each
+finding is listed with a failing case, as in section 2. Run 016 is the
+release run of all three configurations.
+
+.. list-table:: Findings on release 1.2
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The grade cannot be built by settings files alone. The flow's common
+       setup and the synthesis script load only the LVT libraries and LEF
+       and read the functional constraints at 1,250 ps, so a grade run is
+       synthesized, placed and repaired at 1.25 ns with no SLVT cell to swap
+       to, and the gap first shows at sign-off. Editing those files in
+       place changes release 1.0's build, breaks its checksum and stops
+       release 1.1's ECO.
+     - High
+     - The library set, the cell LEF list and the constraint files become
+       make variables of the flow and of the synthesis script, with release
+       1.0's lists as defaults (section 14.4).
+     - Run 013: on a clean clone with the variables, release 1.0's final
+       DEF is at its released checksum and release 1.1's synthesized
+       netlist and final DEF equal Run 012's; ``make check-releases``
+       repeats the comparison. The grade's synthesis log names the LVT and
+       SLVT libraries and ``constraints/cfu_g933_func.sdc`` with its
+       ``core_clk`` period of 1,070 ps, and its placement log the two cell
+       LEFs (Run 016).
+   * - G2
+     - The fixed outline caps the start area. Release 1.0 starts at 51.90%
+       (5,928 um2 of cells) and the utilization check holds 52 +- 1%, so at
+       most about 6,320 um2 of cells fit; a synthesis at the 14% shorter
+       period with 10% more area fails the check.
+     - High
+     - Area-neutral fixes first: SLVT, which has the LVT footprint, by
+       setup repair, then sizing and placement; synthesis at the new period
+       maps to LVT alone, and the start figure is checked at each trial
+       (section 14.4).
+     - Run 016: the utilization check of the grade's layout gives 52.21%
+       at the start (38,730 cells, inside 52 +- 1%) and 53.73% final; the
+       Vt count gives 3.06% SLVT (1,333 of 43,558 cells), and no area
+       recovery or resynthesis was needed (Run 015).
+   * - G3
+     - Port budgets scaled with the period relax the specification's
+       picosecond budgets. A drop-in keeps the chip's wires, so the bridge
+       keeps its 625 ps need while scaled budgets would give it 535 ps, and
+       the chip misses by up to 90 ps while the block signs off.
+     - Medium-high
+     - The grade's constraints keep 500, 625 and 450 ps and APB 4 ns, which
+       leave the unit 530, 405 and 580 ps (section 14.2). The mean
+       insertion at SS is reported beside release 1.0's 259.3 ps.
+     - Run 016: sign-off's port budgets in ``func`` pass at SS, TT and FF,
+       with the worst setup path of the block, +44.0 ps at SS, from
+       ``axi_arready`` within its 405 ps, output setup +168.5 ps at SS and
+       output hold +35.9 ps at FF. The clock report and the sign-off give
+       the mean insertion at SS as 263.6 ps, 4.3 ps later than release
+       1.0's 259.3 ps, and the port registers within 11.4 ps of it.
+   * - G4
+     - The gap was sized with paths that sign-off never times in ``func``:
+       the raw ``core_rst_n`` through the reset bypass into staging
+       (-107 ps at 1.070 ns) and ``scan_mode`` to the ``scan_out`` gates,
+       which the flow times because it reads the functional constraints
+       with ``scan_mode`` free. Repair would spend SLVT cells and start
+       area on them.
+     - Medium
+     - The gap is taken with the sign-off constraints of each mode, with
+       register, port and bounded paths apart, and the grade's functional
+       constraints hold ``scan_mode`` and ``scan_en`` at 0 in the flow
+       too (section 14.2).
+     - Run 014: the gap table by unit and class, in which no bounded path
+       fails and every failing endpoint is a register path or an
+       ``axi_arready`` input. Run 016: the grade's flow reads its
+       functional constraints with ``scan_en`` and ``scan_mode`` held at 0.
+       In its setup reports at placement, after the tree and at the end,
+       the only ``core_rst_n`` paths end at the synchronizer's first stage
+       (+223.7 ps at the end) and at the bypass multiplexer's input, none
+       passes the bypass, and none reaches a ``scan_out`` gate. Sign-off's
+       ``slack`` passes in both modes.
+   * - G5
+     - The 960-cycle throughput goal would overstate the grade, and the
+       workload would run at 800 MHz. The host round trip stays about
+       1.2 us, 1,121 cycles at 1.070 ns, so the grade sustains about 8.8
+       cycles per command, about 106 million per second, as release 1.1
+       does; with the bench's default clock the power and drop activity
+       would be taken at the wrong period.
+     - Medium
+     - The 960-cycle goal is labelled a microarchitecture check, the
+       documents derive the host-bound rate (section 14.3), and the
+       grade's design file runs the locked bench with ``+period_ns=1.07``.
+     - Run 016: the grade's design file runs the twelve runs of the locked
+       bench with ``+period_ns=1.07``, and sign-off's own clock line in
+       every bench log reads ``core_clk 1.070000``. The bench's banner
+       still prints ``core period 1.250 ns``, because its initial block
+       prints before the clock's initial block has read the argument; the
+       bench is locked, so this stands as a listed weakness. The power
+       check names the workload run at 1.07 ns and gives 55.8 mW at TT,
+       and the drop 1.44% on the worst rail. The README's rate line gives
+       the host-bound 8.8 cycles per command, and the 960-cycle goal
+       (7.5397 cycles per command) is labelled a microarchitecture
+       check.

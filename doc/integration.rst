@@ -28,6 +28,14 @@ register and the three tie cells that the ECO removes (Run 011). At the
 chip, release 1.1 differs in scan chain 5 (section 7), in its measured
 figures and in its views (section 9.4).
 
+Release 1.2 is the 933 MHz speed grade of release 1.1: the same function
+in a new layout with ``core_clk`` at 1,070 ps (CFU specification, section
+14). It keeps release 1.0's outline, macro places, tracks, pins, pin order,
+power grid, resets and port budgets in picoseconds, so sections 1 to 3, 6
+and 8.1 hold for it too. Its clock tree, scan chains, hold buffers, Vt mix
+and views are its own (sections 4.2, 5.1, 7, 8.2 and 9.4), and its figures
+come from Run 016, the release run of all three releases.
+
 Every figure names the run that made it. Unless a row or a sentence names
 release 1.1, the figures in this document are release 1.0's and come from
 Run 009: scan chains in clock-tree order, whose layout was built by the flow
@@ -311,6 +319,32 @@ slow and fast corners.
    apb_clk   FF      49.8         3.5       49.8         3.5
    ========  ======  ===========  ========  ===========  ========
 
+Release 1.2 has a clock tree of its own. Its mean arrival at SS is
+263.6 ps, 4.3 ps later than release 1.0's 259.3 ps, to which a chip built
+for the 800 MHz part balanced its interface registers. The sign-off gives
+the means below, and the clock report the latest arrival and skew with the
+macro clock pins.
+
+.. table:: Register clock arrival in ps, release 1.2, sign-off report and clock report of Run 016
+
+   ========  ======  =====  ==========================  ===========================
+   Clock     Corner  Mean   Latest, macros included      Skew, macros included
+   ========  ======  =====  ==========================  ===========================
+   core_clk  SS      263.6  299.9                       28.7
+   core_clk  TT      196.8  .                           .
+   core_clk  FF      159.2  182.6                       20.5
+   apb_clk   SS      89.7   98.9                        1.7
+   apb_clk   TT      66.7   .                           .
+   apb_clk   FF      53.5   59.7                        2.4
+   ========  ======  =====  ==========================  ===========================
+
+The clock report runs at SS and FF only. Each macro's clock in release 1.2
+stands 6.7 to 13.6 ps ahead of the mean arrival at its feeding registers at
+SS and 3.9 to 8.3 ps at FF, within 0 to 20 ps. The farthest of its 903
+``core_clk`` port registers stands 11.4 ps from the mean at SS (11.1 ps at
+TT, 11.8 ps at FF), and the farthest of the 82 ``apb_clk`` port registers
+0.9 ps. Clock slew is 32.2 ps at TT (Run 016).
+
 The registers at the ports stand close to the mean. In release 1.0 the
 sign-off finds the farthest of the 904 ``core_clk`` port registers 7.5 ps
 from the mean at SS, 6.2 ps at TT and 6.7 ps at FF, and the farthest of the
@@ -417,6 +451,53 @@ setup paths are those of release 1.0, into an SRAM data input of
 
 Slack is in ps.
 
+Release 1.2, the 933 MHz grade, runs ``core_clk`` at 1,070 ps and keeps
+every outside figure of the table in picoseconds, since the chip's wires to
+the neighbours keep their length (CFU specification, section 14.2). The
+block's own share shrinks by the 180 ps of the period, as below. The
+bounded paths keep their form at one period of 1,070 ps.
+
+.. table:: Port budgets, func, release 1.2
+
+   ================================  =========================  ========  ===========  ===========
+   Interface                         Ports                      Clock     Outside      Inside
+   ================================  =========================  ========  ===========  ===========
+   Doorbell                          db_*                       core_clk  500 ps       530 ps
+   AXI4 read                         axi_*                      core_clk  625 ps       405 ps
+   Sub-request                       sr_*                       core_clk  450 ps       580 ps
+   Tag return                        tr_*                       core_clk  450 ps       580 ps
+   Context                           ctx_*                      core_clk  450 ps       580 ps
+   APB                               apb_p*, apb_irq            apb_clk   4,000 ps     5,960 ps
+   Scan, chains 0 to 6               scan_in[6:0],              core_clk  428 ps       602 ps
+                                     scan_out[6:0]
+   Scan, chain 7                     scan_in[7], scan_out[7]    apb_clk   4,000 ps     5,960 ps
+   Scan enable and mode              scan_en, scan_mode         core_clk  428 ps       602 ps
+   Core reset                        core_rst_n                 core_clk  428 ps       .
+   APB reset                         apb_rst_n                  apb_clk   4,000 ps     .
+   ================================  =========================  ========  ===========  ===========
+
+The port paths and the worst slack over all paths of release 1.2 are
+given below, from the sign-off report of Run 016, beside release 1.1's from
+the same run. The worst setup path of the grade at every corner starts at
+``axi_arready`` and ends at the enable of fetch's issue clock gate, inside
+the AXI4 budget of 405 ps; the worst output is ``axi_rready`` for setup and
+``sr_offset[4]`` for hold.
+
+.. table:: Port and overall slack, func, releases 1.1 and 1.2, Run 016
+
+   ======================  ==========  ==========  ==========  ==========  ==========  ==========
+   Check                   1.1 SS      1.2 SS      1.1 TT      1.2 TT      1.1 FF      1.2 FF
+   ======================  ==========  ==========  ==========  ==========  ==========  ==========
+   Output setup            +277.1      +168.5      +375.2      +240.8      +434.0      +281.7
+   Output hold             +65.8       +72.0       +44.8       +50.6       +33.7       +35.9
+   Setup, all paths        +78.7       +44.0       +256.3      +150.4      +330.9      +209.1
+   Hold, all paths         +31.0       +29.5       +17.7       +18.9       +10.5       +10.3
+   ======================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Slack is in ps. Release 1.2's output setup is 108.6 ps less than release
+1.1's at SS, against the 180 ps that the shorter period takes from every
+output budget.
+
 5.2 Shift mode
 --------------
 
@@ -499,29 +580,33 @@ and again by leaf buffer after clock tree synthesis, so that neighbours in a
 chain share most of their clock path (CFU specification, section 8.5). The
 scan flop has only an inverted output, so a chain with an odd number of
 flops inverts. The 8,111 scan flops of release 1.0's final netlist and the
-8,112 of release 1.1's are shared out as below.
+8,112 of release 1.1's and of release 1.2's are shared out as below.
 
-.. table:: Scan chains, scan chain reports of Run 009 (release 1.0) and Run 011 (release 1.1)
+.. table:: Scan chains, scan chain reports of Run 009 (release 1.0), Run 011 (release 1.1) and Run 016 (release 1.2)
 
-   =====  ========  ===========  ===========  ===========  ===========
-   Chain  Clock     Flops 1.0    Inverts 1.0  Flops 1.1    Inverts 1.1
-   =====  ========  ===========  ===========  ===========  ===========
-   0      core_clk  1,146        no           1,146        no
-   1      core_clk  1,146        no           1,146        no
-   2      core_clk  1,146        no           1,146        no
-   3      core_clk  1,146        no           1,146        no
-   4      core_clk  1,146        no           1,146        no
-   5      core_clk  1,146        no           1,147        yes
-   6      core_clk  1,145        yes          1,145        yes
-   7      apb_clk   90           no           90           no
-   =====  ========  ===========  ===========  ===========  ===========
+   =====  ========  =========  ===========  =========  ===========  =========  ===========
+   Chain  Clock     Flops 1.0  Inverts 1.0  Flops 1.1  Inverts 1.1  Flops 1.2  Inverts 1.2
+   =====  ========  =========  ===========  =========  ===========  =========  ===========
+   0      core_clk  1,146      no           1,146      no           1,146      no
+   1      core_clk  1,146      no           1,146      no           1,146      no
+   2      core_clk  1,146      no           1,146      no           1,146      no
+   3      core_clk  1,146      no           1,146      no           1,146      no
+   4      core_clk  1,146      no           1,146      no           1,146      no
+   5      core_clk  1,146      no           1,147      yes          1,146      no
+   6      core_clk  1,145      yes          1,145      yes          1,146      no
+   7      apb_clk   90         no           90         no           90         no
+   =====  ========  =========  ===========  =========  ===========  =========  ===========
 
 Release 1.1's stage register ``u_parse.stage_write_protect`` hangs on the
 leaf buffer of ``u_parse.stage_func[4]`` and sits in chain 5 between that
 flop and ``u_parse.stage_func[3]`` (CFU specification, section 13.5). Chain
 5 is therefore one flop longer in release 1.1, and its polarity from
 ``scan_in[5]`` to ``scan_out[5]`` flips. The other chains are the same in
-both releases. Scan patterns made for one release do not fit the other.
+both releases. Release 1.2's chains are cut from its own clock tree in the
+same way, seven of 1,146 ``core_clk`` flops and one of 90 ``apb_clk``
+flops, so none inverts. Its flops stand in other chains and other orders
+than in releases 1.0 and 1.1. Scan patterns made for one release do not fit
+another.
 
 Shift needs ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns.
 ``scan_en`` also enables every clock gate, and ``scan_mode`` bypasses the
@@ -530,16 +615,16 @@ last flop and ``scan_mode``, placed at the pin, so every ``scan_out`` is 0 in
 functional mode, where the last flop may hold an unknown value. Shift timing
 and the shift simulation of each release's final netlist are given below.
 
-.. table:: Scan shift results, Run 009 (release 1.0) and Run 011 (release 1.1)
+.. table:: Scan shift results, Run 009 (release 1.0), Run 011 (release 1.1) and Run 016 (release 1.2)
 
-   ==========================================  =======================  =======================
-   Figure                                      Release 1.0              Release 1.1
-   ==========================================  =======================  =======================
-   Shift setup slack, SS                       +5.44 ns                 +5.44 ns
-   Shift hold slack, SS and FF                 +30.7 ps, +10.5 ps       +31.0 ps, +10.5 ps
-   Shift through every chain                   pass, also with          pass, also with
-                                               apb_clk 2.5 ns late      apb_clk 2.5 ns late
-   ==========================================  =======================  =======================
+   ================================  ====================  ====================  ====================
+   Figure                            Release 1.0           Release 1.1           Release 1.2
+   ================================  ====================  ====================  ====================
+   Shift setup slack, SS             +5.44 ns              +5.44 ns              +5.32 ns
+   Shift hold slack, SS and FF       +30.7 ps, +10.5 ps    +31.0 ps, +10.5 ps    +29.5 ps, +10.3 ps
+   Shift through every chain         pass, also with       pass, also with       pass, also with
+                                     apb_clk 2.5 ns late   apb_clk 2.5 ns late   apb_clk 2.5 ns late
+   ================================  ====================  ====================  ====================
 
 8 Power
 =======
@@ -585,6 +670,32 @@ Run 011.
    Of which clock network          2.4 mW                          2.4 mW
    Leakage                         1.2 mW                          1.2 mW
    ==============================  ==============================  ==============================
+
+Release 1.2 runs the workload at 1.07 ns, and each macro is taken to draw
+4.7 mW, its 4 mW at 800 MHz scaled with the clock. Its figures from the
+sign-off report of Run 016 and from the leakage script on its final layout
+are below, beside release 1.1's from the same run.
+
+.. table:: Drop and power, releases 1.1 and 1.2, Run 016
+
+   ==============================  ==============================  ==============================
+   Figure                          Release 1.1                     Release 1.2
+   ==============================  ==============================  ==============================
+   Static drop, VDD                1.235% (8.64 mV), peak at SG0   1.442% (10.09 mV), peak at SG0
+   Static drop, VSS                1.206% (8.44 mV), peak at CX1   1.405% (9.84 mV), peak at CX1
+   Power, TT, workload, func       47.6 mW at 1.25 ns              55.8 mW at 1.07 ns
+   Of which macros                 40.0 mW                         46.8 mW
+   Of which clock network          2.4 mW                          2.9 mW
+   Leakage, TT, cells alone        0.053 mW                        0.064 mW
+   Leakage, SS, cells alone        0.516 mW                        0.587 mW
+   Leakage, TT and SS, with        1.21 mW, 1.68 mW                1.22 mW, 1.75 mW
+   the macros' typical view
+   ==============================  ==============================  ==============================
+
+The leakage rows come from the project's leakage script, which reads each
+cell's Liberty at TT and at SS; the macros' leakage is that of their one
+typical view at both corners. The 1,333 SLVT cells of release 1.2 raise the
+cells' leakage by 21% at TT and 14% at SS.
 
 The SRAM macro is a stand-in whose views state no real power, so each macro
 is taken to draw 4 mW (CFU specification, section 10.2). The sign-off adds
@@ -784,7 +895,7 @@ stricter by more than 2 ps or 1%. The largest is again the hold fall of
 9.4 Views of each release
 -------------------------
 
-The views of the two releases are built from different layouts and kept
+The views of the releases are built from different layouts and kept
 apart, as below.
 
 .. table:: Views of each release
@@ -801,6 +912,26 @@ apart, as below.
    Sign-off configuration     ``signoff/cfu.toml``                ``signoff/cfu_nswp.toml``
    =========================  ==================================  ==================================
 
+Release 1.2, the 933 MHz grade, has views of its own, built from its own
+layout.
+
+.. table:: Views of release 1.2
+
+   =========================  ==================================================
+   Item                       Release 1.2
+   =========================  ==================================================
+   Final layout               new layout of release 1.1's RTL at 1,070 ps
+                              (Run 015, rebuilt in Run 016)
+   Built and checked by       ``make g933-views``
+   Build folder               ``build/g933/backend/views``
+   Committed LEF and Liberty  ``views/release-1.2``
+   Sign-off configuration     ``signoff/cfu_g933.toml``
+   =========================  ==================================================
+
+Its abstract has release 1.0's outline, pins and pin order, so it replaces
+release 1.1's in the chip floorplan, but its Liberty models hold the
+grade's timing and must not be mixed with release 1.1's.
+
 The netlist, parasitics, timing models and GDS of one release do not
 describe the other, so the chip must take every view of the block from the
 same release, together with its scan chain table (section 7).
@@ -812,7 +943,9 @@ The items below were not checked, or were checked only in part, for the
 layout of release 1.0 (Run 009). Each leaves work for the chip team.
 Release 1.1 is checked by the same sign-off and own scripts, so the same
 items are left open for it. Where its figures differ, the row gives them
-(Run 011).
+(Run 011). Release 1.2 is checked by the same sign-off and own scripts on
+its own layout, and leaves the same items open; its figures are listed
+after the table (Run 016).
 
 .. table:: Not checked
 
@@ -876,3 +1009,21 @@ items are left open for it. Where its figures differ, the row gives them
                                      Open items). The same two mutants survive on release 1.1
                                      (Run 011).
    ================================  ==============================================================
+
+For release 1.2 (Run 016) the rows above read as follows where they
+differ:
+
+- Hold margin at FF is +10.3 ps, with 2,462 hold buffers: 1,445 on data
+  inputs, 392 on scan inputs, 380 in logic, 232 at macro inputs and 13 of
+  mixed ends.
+- The DRC deck's stock markers number 31,105, of the same rules, and were
+  not judged.
+- The sign-off's comparison with the patched RTL left 581 of 7,676
+  register next states and 84 of 1,251 macro inputs to 64 random runs of
+  20,000 cycles, which found no difference; the project's equivalence check
+  proved the final netlist equal to the patched RTL.
+- The timing models differ from flat timing by at most +15.8 ps at SS and
+  +8.5 ps at FF, both at ``ctx_req_tag[0]`` hold_fall, and no arc is out
+  of bounds.
+- The macros' power is the assumed 4.7 mW each, so the drop at the macros
+  and 46.8 mW of the 55.8 mW are estimates.

@@ -1574,3 +1574,233 @@ The four-state reset simulation also has an RTL run. In Run 011 make gave
 it release 1.0's RTL instead of the patched copy. Make now gives it the
 patched copy, and release 1.1's RTL passes it (no control output unknown
 after reset).
+
+14 Release 1.2, the 933 MHz grade
+=================================
+
+14.1 Change
+-----------
+
+Release 1.2 is the 933 MHz speed grade of release 1.1. It pairs with a
+memory controller clocked at 0.535 ns (LPDDR4X-3733), from which the core
+clock is taken at 1:2, so ``core_clk`` runs at 1.070 ns at SS, 0.63 V and
+100 C in functional mode. The function is release 1.1's: the RTL is release
+1.1's patched copy (section 13.2) and the testbench is release 1.1's,
+unchanged. The layout is new, not an ECO. It keeps release 1.0's outline,
+pins, pin order, macro places, power grid and all three manufacturability
+rules, so that the grade drops into the chip floorplan made for the 800 MHz
+part. What changes is listed below.
+
+.. table:: What release 1.2 changes
+
+   ======================  ==============================  ==================================
+   Item                    Release 1.1                     Release 1.2
+   ======================  ==============================  ==================================
+   ``core_clk`` period     1,250 ps                        1,070 ps
+   Port budgets            500, 625, 450 ps, APB 4 ns      the same in picoseconds
+   Libraries               LVT                             LVT base, SLVT for setup repair,
+                                                           at most 25% of cells
+   Layout                  ECO on release 1.0's layout     new layout of release 1.1's RTL
+   Macro power             4 mW a macro                    4.7 mW a macro, scaled with the
+                                                           clock
+   Bench clock             1.25 ns                         1.07 ns (``+period_ns=1.07``)
+   Sign-off configuration  ``signoff/cfu_nswp.toml``       ``signoff/cfu_g933.toml``
+   Build folder            ``build/nswp``                  ``build/g933``
+   ======================  ==============================  ==================================
+
+No RTL change was needed for the grade (section 14.5). ``apb_clk`` stays at
+100 MHz, and scan shift at 100 MHz with its 4 ns budgets.
+
+14.2 Timing budgets
+-------------------
+
+The port budgets are release 1.0's in picoseconds, not scaled with the
+period. A drop-in keeps the chip's wires to the neighbours and their
+lengths, and the neighbours' own delays do not shrink with the unit's
+clock: the AXI bridge still takes 625 ps of the cycle. Budgets scaled by
+1.070 / 1.250 would give the bridge 535 ps, and the chip would miss by up
+to 90 ps while the block signed off. The block's share is the period less
+the external delay and the 40 ps of setup uncertainty, as below.
+
+.. table:: Port budgets of the grade at SS
+
+   ==========================  ========  =========  ===========  ========================
+   Interface                   Period    Outside    Inside       Release 1.1 inside
+   ==========================  ========  =========  ===========  ========================
+   Doorbell                    1,070 ps  500 ps     530 ps       710 ps
+   AXI4 read                   1,070 ps  625 ps     405 ps       585 ps
+   Sub-request, tag return,    1,070 ps  450 ps     580 ps       760 ps
+   context
+   APB                         10 ns     4,000 ps   5,960 ps     5,960 ps
+   Scan ports, ``core_rst_n``  1,070 ps  428 ps     static       static
+   ==========================  ========  =========  ===========  ========================
+
+The inside figures follow as 1,070 - 500 - 40 = 530 ps, 1,070 - 625 - 40 =
+405 ps and 1,070 - 450 - 40 = 580 ps. Every port but ``ctx_req_valid`` and
+``ctx_req_tag`` is registered at the block edge (section 10.1), so the
+block's estimate of about 200 ps of each (section 10.1) fits every budget;
+the context request reaches the context macros' address pins through a
+multiplexer, so its 580 ps include the macro's setup. The scan ports and ``core_rst_n`` are static
+in functional mode and keep 40% of the period outside, as in release 1.0.
+Hold uncertainty is 10 ps and the OCV derate 5%, as before.
+
+The grade's functional constraints hold ``scan_mode`` and ``scan_en`` at 0,
+as sign-off's ``func`` mode does, also where the flow reads them. Paths
+that exist only in scan, the raw ``core_rst_n`` through the reset bypass
+into staging and ``scan_mode`` to the ``scan_out`` gates, are therefore
+neither repaired nor counted in functional mode. Shift is timed by the
+grade's shift constraints, which are release 1.0's. The bounded paths keep
+their form at the new period: ``core_rst_n`` must reach its synchronizer's
+first stage within 1,070 ps, and paths between ``core_clk`` and ``apb_clk``
+are held to one core period either way. The grade's constraints add no
+multicycle path.
+
+Register paths inside a unit keep 1,070 - 40 = 1,030 ps before OCV. Every
+register path of release 1.1 with less than 180 ps of slack at 1.25 ns
+therefore fails at 1.070 ns unless the new layout makes it faster. They are
+the state loop's write data into the banks, parse's range end, the
+arbiter's credit compare and the tails of staging and split
+(section 14.5).
+
+14.3 Rate
+---------
+
+The bench's 960-cycle round trip and its limit of 7.55 cycles per command
+(section 6.1) check the microarchitecture: they hold the tracker, fetch,
+release and parse to their cycle counts at any clock, and the grade's
+design file runs them unchanged at 1.07 ns. They do not give the product's
+rate. The host round trip from an AR handshake to the last R beat is about
+1.2 us whatever the core clock, which is 960 cycles at 1.25 ns and 1,121
+cycles at 1.070 ns, so the grade waits more cycles for the same host.
+
+.. table:: Host-bound rate at 1.2 us round trip
+
+   ================================  ====================  ======================
+   Item                              Release 1.1           Release 1.2
+   ================================  ====================  ======================
+   Core clock                        800 MHz (1.25 ns)     933 MHz (1.070 ns)
+   Round trip in cycles              1,200 / 1.25 = 960    1,200 / 1.070 = 1,121
+   Loop of one entry, bypass         964 cycles            1,125 cycles
+   Cycles per command (128 in        7.53                  8.79
+   flight)
+   Commands per second               106 million           106 million
+   ================================  ====================  ======================
+
+The grade therefore sustains about one command every 8.8 cycles, about 106
+million commands per second, as release 1.1 does. What it gains is
+headroom in parse and issue and a core clock that the chip takes from its
+memory controller's, not host-bound rate.
+
+14.4 Build
+----------
+
+The flow's library set, cell LEF list and constraint files are make
+variables whose defaults are release 1.0's lists, so that releases 1.0 and
+1.1 rebuild unchanged (Run 013). The grade's make include sets LVT with
+SLVT, both LEFs, its own constraint files at 1,070 ps and its own design
+file, and builds release 1.1's patched RTL from synthesis to GDS in
+``build/g933`` with the release stages. Synthesis reads both flavours but
+maps to LVT alone, so that SLVT enters only where setup repair swaps it in
+on a path that needs it. SLVT cells have the LVT footprint, so a swap costs
+no area. The start utilization must stay within the project's 52 +- 1%,
+which allows about 6,320 um2 of standard cells at the start.
+
+The grade's own settings are in a file of their own, read by the stages
+that ask for them by name:
+
+- Fetch is placed in the slot between SG1 and NS, from 30 to 120 um, below
+  the north band's top, where release 1.0 placed most of it. At 1.070 ns
+  timing-driven placement drew fetch's address logic into the top of
+  channel C, and its nets overflowed the one row of gcells over SG1 at the
+  AXI address pins (Run 015).
+- M6 carries no derate in global routing. Over a macro only M6 runs
+  horizontally, and it carries no pin access there.
+- The ECO and final stages read the constraints again on the extracted
+  wires, since port budgets count from the mean clock arrival at the time
+  the constraints are read (Run 015, attempt 7).
+- The pins are copied from release 1.0's floorplan, since the pin placer
+  follows the netlist and placed 349 of 911 pins elsewhere (Run 015,
+  attempt 8).
+
+Clock trunks stay on M6 and M7, and hold repair stays on the ends that miss
+its margin, as in release 1.0. The macro's power is taken as 4.7 mW, its
+800 MHz figure of 4 mW scaled with the clock.
+
+14.5 Gap and closure
+--------------------
+
+Release 1.1's routed layout, timed at 1.070 ns under the grade's
+constraints, failed 317 endpoints at SS setup with a worst slack of
+-113.3 ps on the flow's extraction, and 230 endpoints at -101.3 ps on
+sign-off's (Run 014). All of them are register paths but 26 in fetch from
+``axi_arready``; no output, feedthrough or bounded path fails, and hold
+and shift meet. The worst are the state loop's write data into the banks
+(33 cells), parse's 64-bit range end (33 cells) and the arbiter's credit
+compare into the banks' clock-gate enables.
+
+The new layout at the grade's constraints met setup at placement
+(+62.0 ps) without an RTL change, and SLVT repair, sizing and placement
+carried it through the tree and routing. Its nine attempts were taken
+against routing overflow at SG1's northeast corner, the drop-in pins and
+a hold miss that sign-off read and the flow did not; Run 015 gives each
+with its cause and fix.
+
+14.6 Results
+------------
+
+Run 016 is the release run: ``make signoff`` on a clean clone, which
+rebuilt all three releases and signed them off side by side. The grade
+gives SIGNOFF PASS with 30 checks passed. Its figures are below, beside
+release 1.1's from the same run; slack is the sign-off's, and the other
+rows name the own script that gave them.
+
+.. table:: Release 1.2 against release 1.1, Run 016
+
+   ===============================  =====================  =====================  ==================
+   Figure                           Release 1.1            Release 1.2            Source
+   ===============================  =====================  =====================  ==================
+   ``core_clk`` period              1,250 ps               1,070 ps               constraints
+   Setup, func, SS                  +78.7 ps               +44.0 ps               sign-off
+   Hold, func and shift, FF         +10.5 ps               +10.3 ps               sign-off
+   Setup, shift, SS                 +5.44 ns               +5.32 ns               sign-off
+   Output setup, func, SS           +277.1 ps              +168.5 ps              sign-off
+   Synthesized cells                38,198                 38,730                 synthesis log
+   Placed cells                     42,994                 43,558                 Vt count
+   SLVT share                       0.00%                  3.06% (1,333 cells)    Vt count
+   Utilization, start and final     51.90%, 53.48%         52.21%, 53.73%         utilization
+   Hold buffers                     2,522                  2,462                  hold-buffer count
+   Insertion, latest, SS and FF     297.2 ps, 182.4 ps     299.9 ps, 182.6 ps     clock report
+   Skew, macros included, SS        32.5 ps                28.7 ps                clock report
+   Mean arrival, SS                 259.3 ps               263.6 ps               sign-off
+   Trunk wire on M6 and M7          98.65%                 98.22%                 rule report
+   Leakage, TT and SS, cells        0.053 mW, 0.516 mW     0.064 mW, 0.587 mW     leakage script
+   Power, TT, workload              47.6 mW                55.8 mW                sign-off
+   Static drop, worst rail          1.24%                  1.44%                  sign-off
+   ===============================  =====================  =====================  ==================
+
+Release 1.1's synthesized count is that of its netlist composed by unit
+(section 13.3). The sign-off counts 38,721 cells in the grade's
+synthesized netlist, where the synthesis log gives 38,730; the two count
+in different ways, and the difference was not traced. The worst setup path
+at SS, +44.0 ps, runs from ``axi_arready`` through fetch's issue logic to
+the enable of its clock gate, within the 405 ps that the AXI4 budget
+leaves. The register paths of the gap (section 14.5) all meet; the state
+loop's write data, the worst of release 1.1, is no longer the worst path.
+
+The mean clock arrival at SS is 4.3 ps later than release 1.0's 259.3 ps,
+which the chip balanced its interface registers to; the grade's port
+registers stand within 11.4 ps of its own mean (CFU block integration,
+section 4.2). Power rises with the clock: the macros' assumed 4.7 mW each
+give 46.8 mW of the 55.8 mW, and the logic's 9.0 mW is release 1.1's
+7.6 mW scaled by about 1.18, close to the clock ratio of 1.17. Leakage of
+the standard cells rises by 21% at TT and 14% at SS for 3.06% SLVT; with
+the macros' typical view it is 1.22 mW at TT and 1.75 mW at SS, against
+1.21 mW and 1.68 mW in release 1.1.
+
+Scan keeps eight chains, seven of 1,146 ``core_clk`` flops and one of 90
+``apb_clk`` flops, cut from the grade's own clock tree, so none inverts
+(CFU block integration, section 7). The shift simulation passes through
+every chain, also with ``apb_clk`` 2.5 ns late, and the four-state reset
+simulation leaves no control output unknown, on the patched RTL and on the
+final netlist. The final netlist is equal to the patched RTL with scan held
+off.

@@ -28,3 +28,13 @@ AND-OR cell (``bc789ea``), so that the crossing check sees the raw reset
 ports blocked in functional mode, the delete that waits for the drain flags
 to settle (``4ac3016``), and the arbiter's assertions held off while the
 reset is unknown (``7d4a025``).
+
+Release 1.2
+===========
+
+Release 1.2, the 933 MHz grade, changes no RTL. It builds release 1.1's
+patched copy (``eco/nswp/rtl.patch`` on the frozen RTL), which passes the
+locked bench at 1.07 ns in the grade's sign-off (Run 016). An RTL change
+for timing would have needed a placed or routed path report under the
+sign-off constraints that Vt, sizing and placement could not meet; the
+grade's layout met 1.070 ns without one (Run 015).

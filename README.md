@@ -13,10 +13,113 @@ under three manufacturability rules: clock trunks on M6 and M7, one site of
 padding beside cells with five or more signal pins, and one M6/M7 track in
 four left empty.
 
-![cfu final layout: the nine macros by role, the standard cells coloured by unit, and the pin groups on the die edge](doc/images/cfu_layout.png)
+Release 1.2 is the same block as a 933 MHz speed grade: release 1.1's
+function in a new layout with the core clock at 1.070 ns, a drop-in in
+release 1.0's outline, pins and pin order.
 
-The picture shows release 1.0's layout. Release 1.1 adds nine cells to it
-and moves none.
+![cfu 933 MHz grade final layout: the nine macros by role, the standard cells coloured by unit with SLVT cells marked, and the pin groups on the die edge](doc/images/cfu_g933_layout.png)
+
+The picture shows release 1.2's layout from run 016 (the same picture as
+run 015's), with its 1,333 SLVT cells in magenta. Release 1.0's layout is in
+[doc/images/cfu_layout.png](doc/images/cfu_layout.png); release 1.1 adds
+nine cells to it and moves none.
+
+## Release 1.2
+
+Release 1.2 of `cfu` is commit `d4c60e0`, and it is signed off (Run 016:
+release 1.2, in the run records). It is the 933 MHz speed grade of release
+1.1 for a controller that pairs with LPDDR4X-3733 memory: the core clock
+runs at 1.070 ns, 1:2 of the 0.535 ns controller clock. The function, RTL
+and testbench are release 1.1's, unchanged; no RTL change was needed. The
+layout is new, built from release 1.1's patched RTL in `build/g933` with
+LVT as the base and SLVT swapped in by setup repair, and it keeps release
+1.0's outline, pins, pin order, macro places, power grid and all three
+manufacturability rules, so it drops into the chip floorplan of the
+800 MHz part. Its port budgets are release 1.0's in picoseconds (doorbell
+500, AXI4 625, sub-request, tag return and context 450, APB 4 ns), which
+leave the block 530, 405 and 580 ps.
+
+On a clean clone of `2ac2d97`, `make signoff` rebuilt all three releases
+in 53 minutes and signed them off side by side: release 1.0 (SIGNOFF PASS,
+29 passed, final DEF at its released checksum), release 1.1 (SIGNOFF PASS,
+30 passed) and release 1.2 (SIGNOFF PASS, 30 passed), and every own script
+passed on all three layouts. `make check-releases` then found release 1.0
+as released and release 1.1's netlist and final DEF as run 012 built them.
+`signoff run signoff/cfu_g933.toml --release` on the same clone moved to
+`d4c60e0`, whose only change is the record of those figures, gives SIGNOFF
+PASS with 31 passed and nothing open. The committed SDCs and checksums of
+release 1.2 (`79bd3dc`) were then checked against that build.
+
+Rate: the bench's 960-cycle round trip and its 7.55 cycles per command are
+a microarchitecture check (7.5397 at 1.07 ns). The host round trip is about
+1.2 us at any clock, 1,121 cycles at 1.070 ns, so the grade sustains about
+8.8 cycles per command, about 106 million commands per second, as release
+1.1 does (specification, section 14.3).
+
+Closed in this release:
+
+* The library set, cell LEF list and constraint files are flow and
+  synthesis variables with release 1.0's lists as defaults; a clean-clone
+  rebuild kept release 1.0's checksum and release 1.1's netlist and final
+  DEF (run 013), and `make check-releases` repeats it.
+* The gap: release 1.1's layout at 1.070 ns failed 317 endpoints at SS
+  setup (WNS -113.3 ps on the flow's extraction, 230 and -101.3 ps on
+  sign-off's), all register paths but 26 `axi_arready` inputs to fetch;
+  the table by unit and class is run 014.
+* The grade's constraints hold `scan_mode` and `scan_en` at 0 in `func`,
+  in the flow as in sign-off, and add no multicycle path.
+* The layout met the period without an RTL change. Its nine attempts
+  (run 015) were taken against routing overflow at SG1's northeast
+  corner, the drop-in pins and a hold miss read only at sign-off; fetch is
+  kept in the slot between SG1 and NS, M6 has no global-route derate, the
+  pins are copied from release 1.0, and the ECO reads the constraints again
+  on extracted wires.
+* Hand-off views of release 1.2 are in `views/release-1.2/`: abstract,
+  Liberty at SS and FF and one SDC per mode, with the checksums of the
+  netlist, both SPEFs and the final DEF (`make g933-check-release`). The
+  abstract's pins equal release 1.0's and all reserved M6 and M7 tracks are
+  free; 120 model arcs a corner are within bounds of flat timing.
+* CI adds the grade's lock check, its flow through placement, its
+  floorplan check and its early sign-off check.
+
+Release 1.2 against release 1.1, both from run 016:
+
+| Target | Limit | Release 1.1 | Release 1.2 | Source |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C, func | 1.25 ns (1.1), 1.070 ns (1.2); 40 ps setup uncertainty, 5% OCV | setup +78.7 ps, TNS 0, hold +31.0 ps | setup +44.0 ps, TNS 0, hold +29.5 ps | sign-off |
+| Fast corner, func and shift | hold at least 0 | setup +330.9 ps, hold +10.5 ps | setup +209.1 ps, hold +10.3 ps | sign-off |
+| Scan shift at 100 MHz, SS | 10 ns | setup +5.44 ns, hold +31.0 ps | setup +5.32 ns, hold +29.5 ps | sign-off |
+| Port paths, func | met at every corner | output setup +277.1 ps SS, output hold +33.7 ps FF | output setup +168.5 ps SS, output hold +35.9 ps FF; worst input `axi_arready` +44.0 ps SS | sign-off |
+| Sustained rate, 960-cycle round trip (microarchitecture check) | at most 7.55 cycles per command | 7.5385 | 7.5397 at 1.07 ns | bench `workload` |
+| Host-bound rate, 1.2 us round trip | none set | 7.53 cycles per command, 106 M/s | 8.79 cycles per command, 106 M/s | derived |
+| Idle doorbell to ARVALID | at most 12 cycles | 8 | 8 | bench `idle_latency` |
+| Clock insertion delay | at most 350 ps | 297.2 ps SS, 182.4 ps FF latest; mean 259.3 ps SS | 299.9 ps SS, 182.6 ps FF latest; mean 263.6 ps SS (release 1.0: 259.3) | clock report, sign-off |
+| Clock skew, macro pins included | within 80 ps | 32.5 ps SS, 22.7 ps FF | 28.7 ps SS, 20.5 ps FF | clock report |
+| Trunk wire on M6 and M7 | at least 95% | 98.65% of 1,497 um | 98.22% of 1,522 um | rule report |
+| Padding violations | none | 0 of 20,387 padded cells | 0 of 20,249 padded cells | rule report |
+| Shapes on reserved M6/M7 tracks | none | 0 on 607 M6 and 911 M7 tracks | 0 on 607 M6 and 911 M7 tracks | rule report, abstract check |
+| SLVT share | at most 25% of cells | 0% | 3.06% (1,333 of 43,558) | Vt count |
+| Start utilization | 52 +- 1% | 51.90% | 52.21% (38,730 cells) | utilization |
+| Final utilization, padding excluded | none set | 53.48% | 53.73% | utilization |
+| Outline, pins, pin order | those of release 1.0 | kept | kept (0 changes against release 1.1) | sign-off `frozen` |
+| Hold buffers | at the ends that miss | 2,522 | 2,462 | hold-buffer count |
+| Static IR drop | at most 3% per rail | VDD 1.24%, VSS 1.21% (4 mW a macro) | VDD 1.44%, VSS 1.41% (4.7 mW a macro) | sign-off |
+| Power, TT, workload | none set | 47.6 mW at 1.25 ns (macros 40.0) | 55.8 mW at 1.07 ns (macros 46.8) | sign-off |
+| Leakage, standard cells, TT and SS | none set | 0.053 mW, 0.516 mW | 0.064 mW, 0.587 mW | leakage script |
+| Cells | ceiling 100,000 | 38,198 synthesized, 42,994 placed | 38,730 synthesized, 43,558 placed | synthesis log, Vt count |
+| DRC, LVS, router markers | none | 0, clean, 0 | 0, clean, 0 | sign-off |
+| Hand-off views | equal to the rebuilt ones | LEF and Liberty equal | LEF and Liberty equal; SDC, netlist, SPEF and final DEF at their checksums | sign-off, `g933-check-release` |
+| Mutants, coverage | 85% of 30, 70% of 20; 90% of lines and branches | 29 of 30, 19 of 20; 99.5%, 98.2% | 29 of 30, 19 of 20; 99.5%, 98.0% | sign-off |
+| Scan shift, eight chains | every chain intact | pass (chain 5 at 1,147, inverting) | pass (7 of 1,146 and 1 of 90, none inverting), also with apb_clk 2.5 ns late | scan simulation |
+| Control outputs after reset | none unknown | none | none, on the patched RTL and the final netlist | four-state reset simulation |
+| Final netlist against the RTL, scan off | equivalent | equivalent to the patched RTL | equivalent to the patched RTL | equivalence check |
+
+Open for release 1.2: the bench's banner prints `core period 1.250 ns` in
+the grade's runs, although they run at 1.07 ns (sign-off's own clock line
+reads 1.070000), because the locked bench prints before its clock block
+reads the argument; the macros' power at 4.7 mW and their timing are
+estimates, as in release 1.1. The other open items below hold for all
+three releases.
 
 ## Release 1.1
 
@@ -106,8 +209,10 @@ What stays open is listed under "Open items" below.
 Release 1.1's figures come from its release run, run 012 (`make signoff`
 on a clean clone, then `--release`), and release 1.0's from run 010, with
 the project's own scripts in each. Run 012's release 1.0 layout equals run
-010's byte for byte. SRAM timing and power rest on the typical-only macro
-view and are estimates.
+010's byte for byte. Run 016 rebuilt both on a clean clone of `2ac2d97`
+and gave the same sign-off figures, with release 1.0's final DEF at its
+released checksum. SRAM timing and power rest on the typical-only macro
+view and are estimates. Release 1.2's figures are in its own table above.
 
 | Target | Limit | Release 1.0 (run 010) | Release 1.1 (run 012) | Source |
 |---|---|---|---|---|
@@ -143,17 +248,26 @@ The test command, run by `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/cfu.toml --only lock,design,bench,coverage,mutants`,
-the same on release 1.1's patched copy (`signoff/cfu_nswp.toml`), the flow from synthesis through placement (`make synth place`), the
-floorplan and scan check, the bad inputs that each of the flow's checks must
-catch, the equivalence check of the placed netlist against the RTL, and
-`signoff run --early` on the placed DEF. It took 551 s on a clean clone of commit `7e63577`.
+the same on release 1.1's patched copy (`signoff/cfu_nswp.toml`), the lock
+check of release 1.2 (`signoff/cfu_g933.toml`), release 1.2's flow through
+placement with its floorplan check and `signoff run --early` on its placed
+DEF, release 1.0's flow from synthesis through placement (`make synth
+place`), the floorplan and scan check, the bad inputs that each of the
+flow's checks must catch, the equivalence check of the placed netlist
+against the RTL, and `signoff run --early` on the placed DEF. It took 792 s
+on a clean clone of commit `7de9c5f`, with the release run of run 016
+beside it on the same machine.
 
 Other targets:
 
 | Target | Content |
 |---|---|
-| `make signoff` | for release 1.0 and then release 1.1, rebuilds the level to GDS (clock tree, routing, ECO, final stage) and the hand-off views with their checks, runs the full sign-off command, the layout rule report, the clock report, the Vt count, the utilization figure, the hold-buffer count, the equivalence check of the final netlist, and the scan shift and four-state reset simulations of the final netlist; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | all three releases from synthesis: release 1.0's layout and release 1.1's ECO beside release 1.2's layout, then the three sign-offs side by side, each with the hand-off views and their checks, the full sign-off command, the layout rule report, the clock report, the Vt count, the utilization figure, the hold-buffer count, the equivalence check of the final netlist, and the scan shift and four-state reset simulations; for release 1.2 also the leakage at TT and SS and `g933-check-release`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make nswp-signoff` | release 1.1 alone: the ECO stage on release 1.0's rebuilt layout, its views, the sign-off of `signoff/cfu_nswp.toml` and the own scripts on the ECO layout (part of `make signoff`) |
+| `make g933-signoff` | release 1.2 alone: its layout in `build/g933`, views, the sign-off of `signoff/cfu_g933.toml` and the own scripts (part of `make signoff`) |
+| `make g933-gap` | release 1.1's layout timed under release 1.2's constraints, with the table of failing endpoints by unit and class (run 014) |
+| `make check-releases` | release 1.0's final DEF against its released checksum, release 1.1's synthesized netlist and final DEF against run 012's |
+| `make g933-check-release` | release 1.2's final DEF, netlist, SPEFs and SDCs against the release run's checksums |
 | `make nswp-compare` | the points where release 1.1's synthesized netlist differs from release 1.0's |
 | `make nswp-staging-seeds` | release 1.1's `random` test at seeds 1 to 200 |
 | `make views` | hand-off views (GDS, LEF, Liberty for SS and FF, netlist, SPEF, one SDC per mode) and their checks; `make test-views` shows each check failing on its bad input |
@@ -176,13 +290,15 @@ flat level, so flat timing across a hierarchy does not apply.
 | [doc/design_review.rst](doc/design_review.rst) | review findings with their fixes and covering tests |
 | [doc/models.rst](doc/models.rst) | the Murphi models, what they found and leave out |
 | [doc/integration.rst](doc/integration.rst) | hard-block data for the chip team: grid, pins, clocks, budgets, resets, scan, power, views |
-| [views/](views/) | committed abstract and timing models of release 1.0 (`make views`) and of release 1.1 in `views/release-1.1/` (`make nswp-views`) |
+| [views/](views/) | committed abstract and timing models of release 1.0 (`make views`), of release 1.1 in `views/release-1.1/` (`make nswp-views`) and of release 1.2 in `views/release-1.2/` with its SDCs and checksums (`make g933-views`) |
 | [runs/](runs/) | run table and records |
 
 ## RTL freeze
 
 The RTL is frozen at commit `7d4a025`. After it, an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Release 1.1's change is a patch on
+a copy (`eco/nswp/`), and release 1.2 changes no RTL: it builds release
+1.1's patched copy.
 
 ## Open items
 
@@ -198,4 +314,6 @@ reason from a report, a review or a failing test.
 | Release 1.1's synthesized netlist | composed by unit | parse, regs, split, ctx and the top from the patched build, the six unchanged units from release 1.0's build, since the whole patched build left two parity trees undecided for sign-off's equivalence solver (run 011) |
 | Reserved tracks at a chip built with OpenROAD | not routed by its global router | in a trial top, OpenROAD's global router merged the abstract's obstructions and blocked every reserved stripe, while its detailed router used them with guides (integration notes, section 10) |
 | Hand-off netlist | holds filler and tap cells | written as the layout holds them |
+| Bench banner in release 1.2's runs | prints `core period 1.250 ns` | the locked bench prints its period before its clock block reads `+period_ns`; the runs do run at 1.07 ns, as sign-off's own clock line (`core_clk 1.070000`) and the cycle counts show, and the bench may not change in this release |
+| Release 1.2's GDS | no checksum | the GDS holds the time it was written; its content is held by the final DEF's checksum and sign-off's GDS-against-database checks |
 | Antenna rules | not checked | the ASAP7 kit has none |
