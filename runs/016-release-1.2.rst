@@ -110,8 +110,10 @@ The worst hold path at FF is ``u_stage.hold_q[225]`` to
                                network 2.87, leakage 1.23
    Drop (sign-off)             VDD 1.442% (10.09 mV) at SG0, VSS 1.405% (9.84 mV) at CX1
    Views                       abstract with 909 signal pins and all 607 M6 and 911 M7 reserved
-                               tracks free; 120 model arcs a corner within bounds, largest
-                               difference +15.8 ps at SS and +8.5 ps at FF
+                               tracks free, its 911 PIN entries equal to those of release 1.0's
+                               and 1.1's committed abstracts (compared once by hand); 120 model
+                               arcs a corner within bounds, largest difference +15.8 ps at SS
+                               and +8.5 ps at FF
    Size                        38,721 synthesized cells by sign-off's count, 38,473 logic cells,
                                8,112 registers; 0 DRC, 0 router markers, LVS clean
    ==========================  ==================================================================

@@ -77,8 +77,8 @@ Closed in this release:
 * Hand-off views of release 1.2 are in `views/release-1.2/`: abstract,
   Liberty at SS and FF and one SDC per mode, with the checksums of the
   netlist, both SPEFs and the final DEF (`make g933-check-release`). The
-  abstract's pins equal release 1.0's and all reserved M6 and M7 tracks are
-  free; 120 model arcs a corner are within bounds of flat timing.
+  abstract's 911 PIN entries equal those of release 1.0's abstract, and all
+  reserved M6 and M7 tracks are free; 120 model arcs a corner are within bounds of flat timing.
 * CI adds the grade's lock check, its flow through placement, its
   floorplan check and its early sign-off check.
 
