@@ -54,7 +54,7 @@ Rate: the bench's 960-cycle round trip and its 7.55 cycles per command are
 a microarchitecture check (7.5397 at 1.07 ns). The host round trip is about
 1.2 us at any clock, 1,121 cycles at 1.070 ns, so the grade sustains about
 8.8 cycles per command, about 106 million commands per second, as release
-1.1 does (specification, section 14.3).
+1.1 does (CFU specification, section 14.3).
 
 Closed in this release:
 
