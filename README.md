@@ -254,9 +254,9 @@ placement with its floorplan check and `signoff run --early` on its placed
 DEF, release 1.0's flow from synthesis through placement (`make synth
 place`), the floorplan and scan check, the bad inputs that each of the
 flow's checks must catch, the equivalence check of the placed netlist
-against the RTL, and `signoff run --early` on the placed DEF. It took 792 s
-on a clean clone of commit `7de9c5f`, with the release run of run 016
-beside it on the same machine.
+against the RTL, and `signoff run --early` on the placed DEF. It took 818 s
+on a clean clone of commit `c578a35`, alone on the machine, and passed all
+12 steps.
 
 Other targets:
 
