@@ -28,11 +28,27 @@ files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])
 gatesyn ref --top cfu -G TRACKER_DEPTH=${TRACKER_DEPTH:-32} $lib_flags --remove-port scan_out \
     -o "$work/in/ref.v" $files > "$work/ref.log" 2>&1
 
-# The stage's netlist with scan_out turned into an inner wire.
+# The stage's netlist with scan_out turned into an inner wire, and without
+# the instances that EQUIVALENCE_DROP names (spare cells and their ties,
+# which drive nothing).
 NETLIST_STAGE=$stage laypnr -threads "${THREADS:-8}" -no_splash -exit flow/write_netlist.tcl > "$work/write.log" 2>&1
-python3 - "$FLOW_RESULTS/$stage.v" "$work/in/net.v" <<'PYTHON'
-import re, sys
+EQUIVALENCE_DROP="${EQUIVALENCE_DROP:-}" python3 - "$FLOW_RESULTS/$stage.v" "$work/in/net.v" <<'PYTHON'
+import fnmatch, os, re, sys
 text = open(sys.argv[1]).read()
+patterns = os.environ["EQUIVALENCE_DROP"].split()
+if patterns:
+    kept, dropped = [], 0
+    for statement in re.split(r'(?<=;)', text):
+        match = re.match(r'\s*(\w+)\s+(\\\S+|\w+)\s*\(', statement)
+        if match and match.group(1) not in ("module", "input", "output", "wire", "inout", "assign") \
+                and any(fnmatch.fnmatchcase(match.group(2), pattern) for pattern in patterns):
+            dropped += 1
+            continue
+        kept.append(statement)
+    if not dropped:
+        sys.exit(f"eqcheck.sh: EQUIVALENCE_DROP ({' '.join(patterns)}) matches no instance")
+    print(f"eqcheck.sh: {dropped} instances dropped ({' '.join(patterns)})")
+    text = "".join(kept)
 text = re.sub(r'(module\s+cfu\s*\()([^;]*)\);', lambda m: m.group(1) + re.sub(r',\s*scan_out\b|\bscan_out\s*,', '', m.group(2)) + ');', text, count=1)
 text = re.sub(r'\boutput\s+(\[7:0\]\s*)scan_out\s*;', r'wire \1scan_out;', text)
 open(sys.argv[2], 'w').write(text)
