@@ -101,12 +101,12 @@ g933-signoff: g933-gds $(NSWP_RESULTS)/final.def
 # Released files of release 1.2
 # -----------------------------------------------------------------------------
 
-# The final DEF, the netlist, both SPEFs and both hand-off SDCs of a rebuild
-# against the checksums of release 1.2's release run; the SDCs are also
-# committed beside the abstract and the Liberty models. The GDS is left out,
-# since it holds the time it was written.
+# The final DEF, the GDS, the netlist, both SPEFs and both hand-off SDCs of
+# a rebuild against the checksums of release 1.2's release run; the SDCs are
+# also committed beside the abstract and the Liberty models. The GDS holds
+# no write time, so its checksum repeats.
 G933_VIEWS    := $(G933_DIR)/backend/views
-G933_RELEASED := $(G933_RESULTS)/final.def $(G933_VIEWS)/cfu.v $(G933_VIEWS)/cfu_ss.spef $(G933_VIEWS)/cfu_ff.spef \
+G933_RELEASED := $(G933_RESULTS)/final.def $(G933_RESULTS)/final.gds $(G933_VIEWS)/cfu.v $(G933_VIEWS)/cfu_ss.spef $(G933_VIEWS)/cfu_ff.spef \
                  $(G933_VIEWS)/sdc/cfu_func.sdc $(G933_VIEWS)/sdc/cfu_shift.sdc
 G933_SUMS     ?= views/release-1.2/release-1.2.sha256
 
@@ -118,7 +118,7 @@ g933-check-release: g933-views
 	    diff $(G933_DIR)/release-1.2.check $(G933_SUMS); exit 1; }
 	@for mode in func shift; do cmp -s $(G933_VIEWS)/sdc/cfu_$$mode.sdc views/release-1.2/cfu_$$mode.sdc || \
 	    { echo "g933-check-release: views/release-1.2/cfu_$$mode.sdc differs from the rebuilt one"; exit 1; }; done
-	@echo "g933-check-release: final DEF, netlist, SPEF and SDC of release 1.2 as released"
+	@echo "g933-check-release: final DEF, GDS, netlist, SPEF and SDC of release 1.2 as released"
 
 # Writes the checksums and copies the SDCs, after a release run
 g933-copy-release: g933-views

@@ -69,5 +69,10 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
-layout.write(gds_file)
+# The file carries no write time, so that two builds of one layout are equal
+# byte for byte and the release's checksum holds.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"stream_gds: {gds_file} written, top cell {top.name}, {len(used)} cell types")
