@@ -214,6 +214,47 @@ def trace_chain(chain, ports, cells, loads):
 # Rules
 # -----------------------------------------------------------------------------
 
+def is_spare(name):
+    return name.startswith("spare_")
+
+
+def tied_low(net, cells, drivers):
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        if re.fullmatch(r"1'[bh]0", net):
+            return True
+        sources = drivers.get(net, [])
+        if len(sources) != 1:
+            return False
+        name, pin = sources[0]
+        master, pins = cells[name]
+        if master.startswith("TIELO") and pin == "L":
+            return True
+        if master != "BUF_assign":
+            return False
+        net = pins.get("A")
+    return False
+
+
+def spare_faults(name, cells, ports, loads, drivers, chained):
+    pins = cells[name][1]
+    faults = []
+    for pin in ("SE", "SI"):
+        if pins.get(pin) is None:
+            faults.append(f"{pin} open")
+        elif not tied_low(pins[pin], cells, drivers):
+            faults.append(f"{pin} on live net {pins[pin]}")
+    output = pins.get("QN")
+    if output is not None:
+        count = len(loads.get(output, [])) + (ports.get(output) in ("output", "inout"))
+        if count:
+            faults.append(f"QN drives {count} load" + ("s" if count > 1 else ""))
+    if name in chained:
+        faults.append(f"in chain {chained[name]}")
+    return faults
+
+
 def first_stage(name):
     return any(name.startswith(f"{unit}.stage1") for unit in SYNCHRONIZERS)
 
@@ -257,18 +298,39 @@ def main():
         print(f"scan_chains: FAIL {error}")
         return 1
 
-    stitched = sum(len(chain) for chain, _ in chains)
+    # Spare cells added by an ECO are left out of coverage only while their
+    # scan inputs are tied low and their output drives nothing.
+    chained = {flop: index for index, (chain, _) in enumerate(chains) for flop in chain}
+    spares = {name: spare_faults(name, cells, ports, loads, drivers, chained) for name in flops if is_spare(name)}
+    idle = [name for name, faults in spares.items() if not faults]
+    broken = [name for name, faults in spares.items() if faults]
+    spare_line = f"spare flops {len(spares)}"
+    if idle and broken:
+        spare_line += f", {len(idle)} tied off and unloaded, {len(broken)} not"
+    elif idle:
+        spare_line += ", tied off and unloaded"
+    elif broken:
+        spare_line += ", none tied off and unloaded"
+
+    # Coverage of the functional flops
+    functional = [name for name in flops if not is_spare(name)]
+    stitched = sum(not is_spare(flop) for chain, _ in chains for flop in chain)
     per_clock = defaultdict(int)
-    for root in domains.values():
-        per_clock[root] += 1
+    for name in functional:
+        per_clock[domains[name]] += 1
     findings = judge_rules(chains, domains)
     if plain:
         findings.append(("plain", f"{len(plain)} flops without scan"))
-    if stitched != len(flops):
-        findings.append(("coverage", f"the chains hold {stitched} of {len(flops)} scan flops"))
+    if stitched != len(functional):
+        findings.append(("coverage", f"the chains hold {stitched} of {len(functional)} scan flops"))
+    if broken:
+        count = f"{len(broken)} spare flop" + ("s are" if len(broken) > 1 else " is")
+        findings.append(("spare", f"{count} not tied off and unloaded, such as {broken[0]} "
+                         f"({', '.join(spares[broken[0]])})"))
 
     lines = [f"netlist {arguments.netlist}",
-             f"scan flops {len(flops)}, " + ", ".join(f"{count} on {root}" for root, count in sorted(per_clock.items(), key=str)),
+             f"scan flops {len(functional)}, " + ", ".join(f"{count} on {root}" for root, count in sorted(per_clock.items(), key=str)),
+             spare_line,
              "",
              f"{'chain':<6} {'length':>7} {'inverts':>8} {'core_clk':>9} {'apb_clk':>8}  last flop"]
     for index, (chain, inverts) in enumerate(chains):
