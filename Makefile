@@ -137,19 +137,21 @@ include flow/dft.mk
 include flow/backend.mk
 include flow/nswp.mk
 include flow/g933.mk
+include flow/spare.mk
 
 # -----------------------------------------------------------------------------
-# Sign-off of all three releases
+# Sign-off of all four releases
 # -----------------------------------------------------------------------------
 
-# All three releases from synthesis on, in a clean checkout. The shared
+# All four releases from synthesis on, in a clean checkout. The shared
 # sources are made first. Release 1.0 and the ECO of release 1.1 on it are
-# built beside the grade's layout, and the three sign-offs then run side by
-# side, each with SIGNOFF_JOBS jobs.
+# built beside the grade's layout, and the spare-cell ECO follows the grade.
+# The four sign-offs then run three at a time, each with SIGNOFF_JOBS jobs.
 signoff:
 	$(MAKE) --no-print-directory nswp-source $(FLOW_RESULTS)/2_floorplan.odb
 	$(MAKE) --no-print-directory -j 2 -O release-layouts g933-gds
-	$(MAKE) --no-print-directory -k -j 3 -O release-signoff nswp-signoff g933-signoff
+	$(MAKE) --no-print-directory spare-gds
+	$(MAKE) --no-print-directory -k -j 3 -O release-signoff nswp-signoff g933-signoff spare-signoff
 
 .PHONY: release-layouts release-signoff
 release-layouts: $(FINAL_GDS) $(NSWP_RESULTS)/final.gds nswp-synth
