@@ -453,3 +453,95 @@ release run of all three configurations.
        the host-bound 8.8 cycles per command, and the 960-cycle goal
        (7.5397 cycles per command) is labelled a microarchitecture
        check.
+
+6 Release 1.3
+=============
+
+The plan of release 1.3, spare cells in the 933 MHz grade (CFU
+specification, section 15), was reviewed by reading the plan against the
+project's checks, release 1.2's layout and Run 015. Run 017 is the
+spare-cell stage's development and Run 018 the release run of all four
+configurations.
+
+.. list-table:: Findings on release 1.3
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - The project's scan rule check counts every scan flop and fails its
+       coverage rule when the chains hold fewer than all of them, so two
+       unchained spare flops a group fail release 1.2's own scripts on the
+       final layout. A plain flop would fail its rule against non-scan
+       flops instead.
+     - High
+     - The check passes a ``spare_*`` flop only when its scan enable and
+       scan input are tied low and its output has no load, prints the
+       count, and still counts every other flop against the chains
+       (section 15.5).
+     - Run 018: on release 1.3's final netlist the check prints ``spare
+       flops 86, tied off and unloaded`` and passes, with the chain table
+       of release 1.2 (seven chains of 1,146 and one of 90). Its two bad
+       inputs, ``scan_rules_unchained_flop`` and
+       ``scan_rules_spare_live_input`` in tests/cases, fail with the
+       coverage and spare findings (``make spare-test-checks``, Run 017).
+   * - S2
+     - The group count and the goals were derived from the wrong area.
+       The rows outside the macros and halos cover about 21,000 um2, not
+       12,000, so a group in every tile with rows gives about 84 groups
+       and 1,180 cells, and the goal on cells added fails against the
+       plan's 400. A goal on nets rerouted taken from the stage's own
+       report bounds nothing, and a scan flop needs 27 free sites, not
+       three.
+     - High
+     - A group only where a 20 um tile holds 50 um2 or more of release
+       1.2's cells, the count derived by the plan step before any group
+       is placed, both goals set from that derivation with a written
+       margin, and the room test by cell width plus padding (sections
+       15.3, 15.5 and 15.6).
+     - Run 017: the plan step gives 84 tiles with rows, 21,075 um2 of
+       rows, 6,582 um2 of cells and 43 groups (602 cells), and the stage
+       prints 43 groups placed and 559 spare and 43 tie cells, read back
+       from the database. Run 018: sign-off's ``frozen`` and ``goals``
+       pass with the figures of section 15.7 against goals of 612 cells
+       added and 710 nets rerouted.
+   * - S3
+     - The grid ignores fetch's placement region and Run 015's routing hot
+       spot. Tiles in the slot between SG1 and NS have rows only inside
+       fetch's region, where the placer leaves room to fetch's cells
+       alone, and the tile at SG1's northeast corner puts a tie net and
+       two clock branches into the top gcell row that overflowed in Run
+       015.
+     - Medium-high
+     - Groups of the slot's tiles join the region, no spare cell goes
+       into a gcell at 90% or more of release 1.2's global-route usage, a
+       group without room moves to the nearest tile with room and the map
+       says so, and global routing is checked for overflow before detailed
+       routing (section 15.4).
+     - Run 017: group g26 joins fetch's region, the other groups of tiles
+       that meet it stay outside it, no group moved, and the stage's
+       global route leaves no overflowing gcell edge. Run 018: sign-off's
+       ``drc``, ``routing`` and ``placement`` pass, and the spare map
+       gives each group's tile and region.
+   * - S4
+     - A hold miss had no permitted repair. The plan forbids resizing and
+       allows only spares and ties as new cells, while FF hold signs off
+       at +10.3 ps and detailed routing moved FF hold by 28 ps in Run 015.
+       A reroute that destroys whole leaf nets to join spare flops can
+       move it again.
+     - Medium-high
+     - Each group's leaf is chosen by its registers' FF hold slack after
+       the added load, keeping 12 ps, one group a leaf; the flops join
+       their leaves after the global route, so that each leaf keeps its
+       wire and only the branch is routed; a hold buffer, if needed, is
+       named ``spare_hold_*``, counted in the goals' allowance of 10 and
+       covered by the frozen exception (sections 15.5 and 15.6).
+     - Run 017: the stage's leaf report gives every chosen leaf at 12.0 ps
+       or more of FF hold after routing, and ``make spare-wires`` finds
+       every wire, patch and via of the 43 leaves as in release 1.2. Run
+       018: sign-off's FF hold in both modes against release 1.2's
+       +10.3 ps, and no hold buffer added (section 15.7).

@@ -36,6 +36,13 @@ and 8.1 hold for it too. Its clock tree, scan chains, hold buffers, Vt mix
 and views are its own (sections 4.2, 5.1, 7, 8.2 and 9.4), and its figures
 come from Run 016, the release run of all three releases.
 
+Release 1.3 is release 1.2's routed layout with 43 groups of spare cells in
+free sites (CFU specification, section 15). No cell of release 1.2 moved,
+so everything that this document gives for release 1.2 holds for release
+1.3, apart from the spare cells (section 11), the clock leaves that their
+flops join (section 4.2) and the views (section 9.4). Its figures come from
+Run 018, the release run of all four releases.
+
 Every figure names the run that made it. Unless a row or a sentence names
 release 1.1, the figures in this document are release 1.0's and come from
 Run 009: scan chains in clock-tree order, whose layout was built by the flow
@@ -932,6 +939,31 @@ Its abstract has release 1.0's outline, pins and pin order, so it replaces
 release 1.1's in the chip floorplan, but its Liberty models hold the
 grade's timing and must not be mixed with release 1.1's.
 
+Release 1.3 has views of its own, built from the spare layout, with the
+spare map beside them and the checksums of its final DEF, GDS, netlist,
+SPEFs and SDCs, which ``make spare-check-release`` compares with a rebuild.
+
+.. table:: Views of release 1.3
+
+   =========================  ==================================================
+   Item                       Release 1.3
+   =========================  ==================================================
+   Final layout               release 1.2's routed layout with 43 spare groups
+                              (Run 017, rebuilt in Run 018)
+   Built and checked by       ``make spare-views``
+   Build folder               ``build/spare/views``
+   Committed LEF and Liberty  ``views/release-1.3``, with ``spare_map.txt``
+   Sign-off configuration     ``signoff/cfu_spare.toml``
+   =========================  ==================================================
+
+Its abstract holds release 1.2's 911 PIN entries unchanged and 14 more
+obstruction rectangles over the spare cells, so release 1.3 replaces
+release 1.2 in the chip floorplan. Its port slacks, beside release 1.2's,
+are in the CFU specification, section 15.7. The hand-off SDCs name another
+reference register for the port budgets, the register nearest the mean
+clock arrival, which the spare flops moved by 0.3 ps. The GDS of every release is
+written without a time stamp, so a rebuild gives the same file.
+
 The netlist, parasitics, timing models and GDS of one release do not
 describe the other, so the chip must take every view of the block from the
 same release, together with its scan chain table (section 7).
@@ -1027,3 +1059,37 @@ differ:
   of bounds.
 - The macros' power is the assumed 4.7 mW each, so the drop at the macros
   and 46.8 mW of the 55.8 mW are estimates.
+
+11 Spare cells
+==============
+
+Release 1.3 holds 43 groups of spare cells for a later metal-only change,
+one in each 20 um tile that holds 50 um2 or more of logic (CFU
+specification, section 15). The spare map (``views/release-1.3/spare_map.txt``)
+gives each group's tile, box, tie net and clock leaf, and each cell's place
+and orientation.
+
+.. table:: Cells of each spare group
+
+   ==========================  ======  ================================================
+   Cells                       Count   State in release 1.3
+   ==========================  ======  ================================================
+   ``SDFHx1_ASAP7_75t_L``      2       clock on an ungated ``core_clk`` leaf; D, SE and
+                                       SI tied low; QN open; in no scan chain
+   ``XOR2x1``, ``AOI22x1``,    1 each  inputs tied low, output open
+   ``OAI22x1``, ``BUFx4``,
+   ``AO21x1``
+   ``NAND2x1``, ``NOR2x1``,    2 each  inputs tied low, output open
+   ``INVx1``
+   ``TIELOx1``                 1       drives every input of its group
+   ==========================  ======  ================================================
+
+The cells are LVT, named ``spare_<group>_<cell>``, and the tie cell
+``tie_spare_<group>`` drives the net ``tie_spare_<group>_low``. To use a
+spare, a change cuts its inputs from the tie net and wires them and its
+output in metal, keeping M6 and M7 trunks and reserved tracks as the rules
+ask. A spare flop is clocked already. One that takes a register's place
+must also be stitched into a scan chain, or the scan rule check fails on it
+and the chain table changes; a change that leaves it out of the chains
+loses that register's scan coverage. The padding rule holds around every
+spare, so no cell has to move to reach its pins.

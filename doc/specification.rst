@@ -1804,3 +1804,205 @@ every chain, also with ``apb_clk`` 2.5 ns late, and the four-state reset
 simulation leaves no control output unknown, on the patched RTL and on the
 final netlist. The final netlist is equal to the patched RTL with scan held
 off.
+
+15 Release 1.3, spare cells
+===========================
+
+15.1 Change
+-----------
+
+Release 1.3 is release 1.2's routed layout with groups of spare cells added
+by a scripted ECO stage, so that a fix found after the masks are made can
+go in through the metal layers alone. It is the grade's next full-mask
+revision, and the release after it is planned as a metal-only ECO on it.
+The function, RTL, testbench, constraints and limits are release 1.2's
+(section 14), and the stage starts from release 1.2's final database once
+make has rebuilt it and held it to its released checksums. No start cell is
+moved, resized or removed, fill aside, and pins, pin order, outline, macro
+places, power grid, clock tree, scan chains and all three manufacturability
+rules stay as they are.
+
+.. table:: What release 1.3 changes
+
+   ======================  ==============================  ==================================
+   Item                    Release 1.2                     Release 1.3
+   ======================  ==============================  ==================================
+   Layout                  new layout at 1.070 ns          release 1.2's routed layout with
+                                                           43 spare groups (602 cells)
+   Sign-off configuration  ``signoff/cfu_g933.toml``       ``signoff/cfu_spare.toml``
+   Frozen start            release 1.1's pins and outline  release 1.2's final DEF
+   Build folder            ``build/g933``                  ``build/spare``
+   Views                   ``views/release-1.2``           ``views/release-1.3``, with the
+                                                           spare map
+   ======================  ==============================  ==================================
+
+15.2 Group
+----------
+
+A group holds the cells that a small fix needs, all LVT. A change of
+threshold voltage needs new implant masks, so a spare of another flavour
+would not serve a metal-only change. The cells are the library's smallest
+drive of each function that the design's own netlist uses, and the flops
+are the scan flop that holds every register of the design. One tie cell
+holds the group's inputs low.
+
+.. table:: Cells of one spare group
+
+   ==========  =======================  =====  =====  ======
+   Name        Cell                     Count  Sites  Padded
+   ==========  =======================  =====  =====  ======
+   ``flop0``,  ``SDFHx1_ASAP7_75t_L``   2      25     yes
+   ``flop1``
+   ``xor``     ``XOR2x1_ASAP7_75t_L``   1      12     no
+   ``aoi22``   ``AOI22x1_ASAP7_75t_L``  1      10     yes
+   ``oai22``   ``OAI22x1_ASAP7_75t_L``  1      10     yes
+   ``buf``     ``BUFx4_ASAP7_75t_L``    1      7      no
+   ``ao21``    ``AO21x1_ASAP7_75t_L``   1      6      no
+   ``nand0``,  ``NAND2x1_ASAP7_75t_L``  2      6      no
+   ``nand1``
+   ``nor0``,   ``NOR2x1_ASAP7_75t_L``   2      6      no
+   ``nor1``
+   ``inv0``,   ``INVx1_ASAP7_75t_L``    2      3      no
+   ``inv1``
+   tie         ``TIELOx1_ASAP7_75t_L``  1      3      no
+   ==========  =======================  =====  =====  ======
+
+A group is 13 spare cells and one tie cell, 128 sites or 1.87 um2. The
+flops, ``AOI22`` and ``OAI22`` have five signal pins and take the padding
+rule's free site on each side.
+
+15.3 Grid and count
+-------------------
+
+The rows outside the macros and their halos cover 21,075 um2, and release
+1.2's placed cells fill 6,582 um2 of them (filler and tap cells left out).
+Most of the rows lie along the die's west and south edges and between the
+bank macros, far from the logic, so a group in every tile with rows would
+put most spares where no fix can use them. The core is cut into tiles of
+20 x 20 um, about the reach of an M2 or M3 patch that costs a few
+picoseconds at SS, and a tile gets a group when release 1.2's placed cells
+in it cover 50 um2 or more. The count is derived from release 1.2's
+placement by the plan step of the stage (``make spare-plan``) before any
+group is placed.
+
+.. table:: Tiles of release 1.2's layout
+
+   =====================================  ==========================
+   Item                                   Value
+   =====================================  ==========================
+   Tiles of 20 x 20 um over the core      96 (12 x 8)
+   Tiles with rows                        84, 21,075 um2 of rows
+   Placed cells, all tiles                6,582 um2
+   Tiles with 50 um2 of cells or more     43, holding 6,117 um2 (93%)
+   Tiles with rows and fewer cells        41, holding 466 um2
+   Groups                                 43
+   Spare cells and tie cells              559 and 43, 602 cells
+   Share of release 1.2's 43,558 cells    1.4%
+   Area                                   80.2 um2, 0.22 points of
+                                          utilization
+   =====================================  ==========================
+
+The figure shows the grid over release 1.2's layout, with the tiles that
+get a group, fetch's placement region and the gcells that section 15.4
+keeps free.
+
+.. figure:: images/spare_grid.png
+   :width: 100%
+
+   Release 1.2's layout with the 20 um tiles, the 43 tiles that get a
+   spare group, fetch's placement region and the gcells at 90% usage or
+   more outside the macros (``make spare-picture``).
+
+15.4 Regions and hot spots
+--------------------------
+
+Fetch is held to a placement region in the slot between SG1 and NS, from
+153.6 to 163.5 um in x and 30 to 120 um in y (section 14.4). Ten tiles
+meet it. A group whose tile meets the region is placed outside it where the
+tile's other rows have room, and inside it, as a member of the region, where
+the tile's rows lie in the slot alone. Only group g26 (tile 7,4, with SG1 to
+its west) joins the region.
+
+No spare cell goes into a gcell whose usage in release 1.2's global route
+is 90% or more on its fullest layer. The plan step routes release 1.2's
+final netlist again with the route stage's layers and derates and reads
+each gcell's usage and capacity. 42,280 gcells reach 90%, but 41,019 of
+them are full because a macro blocks their lower layers; outside the
+macros 2,095 gcells are full and 1,261 are at 90 to 99%, among them the top
+row at SG1's northeast corner that overflowed in Run 015. A group that
+finds no room in its tile outside those gcells moves to the nearest tile
+with room, and the spare map says so. No group had to move.
+
+15.5 Placement, ties, clock and scan
+------------------------------------
+
+Each cell goes to the free site nearest its tile's centre, flops first.
+A gap takes a cell when it holds the cell's width and one free site on
+each side, and one site more beside a padded neighbour, so a flop needs 27
+free sites. Fill is removed first and placed again after routing. The
+stage checks that no start cell has moved, changed its cell or gone, and
+``check_placement`` passes.
+
+Every signal input of a group, the flops' data, scan enable and scan input
+among them, is joined to the group's tie cell, which drives 30 pins. The
+outputs are left open, so no functional net gains a load.
+
+An unclocked register fails sign-off, so each group's two flops join an
+ungated leaf of ``core_clk``, a net reached from the clock port through
+buffers alone that drives scan-flop clock pins only. Of the 195 such
+leaves, the nearest to the group's first flop is taken whose registers
+keep the flow's 12 ps of hold margin at FF, before and after the two flops
+load it, and each leaf takes one group. A first trial let leaves take
+several groups. One leaf then carried six spare flops and doubled its
+wire, and the register of ``axi_rready`` on it launched 9 ps later. With
+one group a leaf, 36 groups find a leaf within 20 um and seven groups in
+the northeast, where most leaves had less margin, take one 30 to 75 um away.
+
+The flops are joined to their leaves only after the tie nets are routed
+globally, so that the global router takes off no wire of a leaf. The
+detailed router then adds each branch and keeps every wire, patch and via
+that the leaf had in release 1.2, which ``make spare-wires`` checks
+against release 1.2's final DEF. The 43 leaves gain 506 um of wire on
+1,041 um.
+
+The spare flops stay out of the scan chains, with scan enable and scan
+input tied low. The chain table is release 1.2's. The project's scan rule
+check passes a ``spare_*`` flop only when its scan enable and scan input
+are tied low and its output drives nothing, and prints the count.
+
+15.6 Names, map and goals
+-------------------------
+
+Every spare cell is named ``spare_<group>_<cell>``, with the groups
+``g01`` to ``g43`` counted by tile from the southwest corner and the cell
+names of section 15.2. The tie cell of a group is ``tie_spare_<group>`` and
+its net ``tie_spare_<group>_low``. The spare map
+(``views/release-1.3/spare_map.txt``) is written from the final DEF by
+``scripts/spare_map.py``: each group's tile, its planned tile, its region,
+its box, its tie net and its clock leaf, and each cell's place and
+orientation. The script fails on a group that lacks a cell, an input off
+its tie net, a loaded output or an unclocked flop.
+
+The sign-off configuration bounds the ECO with goals that the derivation
+gives. The goal on nets rerouted counts the nets that the stage adds or
+joins and the nets of release 1.2 whose wires cross the new cells' pins
+(``make spare-crossings``, from the placed groups before routing); no such
+wire is on M1 or V1, and 481 nets pass over the pins on M2.
+
+.. table:: ECO goals
+
+   ==================  =============================================  =====
+   Figure              Derivation                                     Goal
+   ==================  =============================================  =====
+   Cells added         602 spare and tie cells and an allowance of    612
+                       10 hold buffers
+   Cells removed       fill aside                                     0
+   Cells resized                                                      0
+   Cells moved                                                        0
+   Nets rerouted       43 tie nets, 43 clock leaves and 481 crossing  710
+                       nets, 567, with a quarter more as margin
+   ==================  =============================================  =====
+
+No hold buffer was needed. The stage stops on any setup or hold miss, and
+a buffer that a later run needs would be named ``spare_hold_*``, which the
+frozen check's exception covers.
