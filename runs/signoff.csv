@@ -47,3 +47,19 @@ cfu_nswp,setup_slack_ns,0.078738
 cfu_nswp,synth_cells,38198
 cfu_nswp,timed_endpoints,35862
 cfu_nswp,wire_length_um,464850
+cfu_spare,bench_cycles_per_command,7.5397
+cfu_spare,bench_idle_issue_cycles,8
+cfu_spare,bench_reissue_gap_cycles,8
+cfu_spare,cell_area_um2,6662.8
+cfu_spare,core_area_um2,35777.6
+cfu_spare,die_area_um2,36279.7
+cfu_spare,excepted_endpoints,336
+cfu_spare,exceptions,14
+cfu_spare,hold_slack_ns,0.010333
+cfu_spare,max_delays_ns,11.07
+cfu_spare,period_ns,1.07
+cfu_spare,power_mw,55.9067
+cfu_spare,setup_slack_ns,0.043954
+cfu_spare,synth_cells,38721
+cfu_spare,timed_endpoints,35862
+cfu_spare,wire_length_um,467372
