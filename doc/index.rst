@@ -8,8 +8,8 @@ CFU documents
 
 The command fetch unit is the NVMe submission-queue front end of one PCIe
 port of an enterprise SSD controller, built as one flat ASAP7 block at
-800 MHz (releases 1.0 and 1.1) and at 933 MHz (release 1.2). Its documents
-are listed below.
+800 MHz (releases 1.0 and 1.1) and at 933 MHz (releases 1.2 and 1.3). Its
+documents are listed below.
 
 .. table:: Documents
 
@@ -26,6 +26,8 @@ are listed below.
                                           their findings and directed tests
    `CFU block integration`_               Hard-block data for the chip: grid, pins, clocks,
                                           resets, scan, power and views
+   `CFU release notes`_                   Change, sign-off, closed and open items of each
+                                          release, newest first
    =====================================  =====================================================
 
 .. _CFU specification: specification.rst
@@ -33,3 +35,4 @@ are listed below.
 .. _CFU design review: design_review.rst
 .. _Sittang-CFU protocol models: models.rst
 .. _CFU block integration: integration.rst
+.. _CFU release notes: release_notes.rst

@@ -2006,3 +2006,62 @@ wire is on M1 or V1, and 481 nets pass over the pins on M2.
 No hold buffer was needed. The stage stops on any setup or hold miss, and
 a buffer that a later run needs would be named ``spare_hold_*``, which the
 frozen check's exception covers.
+
+15.7 Results
+------------
+
+Run 018 is the release run: ``make signoff`` on a clean clone, which
+rebuilt all four releases and signed them off. Release 1.3 gives SIGNOFF
+PASS with 30 checks passed. Its figures are below, beside release 1.2's
+from Run 016, so that what the spares cost can be read row by row.
+
+.. table:: Release 1.3 against release 1.2, Run 018 and Run 016
+
+   ===============================  ====================  ====================  ==================
+   Figure                           Release 1.2           Release 1.3           Source
+   ===============================  ====================  ====================  ==================
+   Setup, func, SS, TT, FF          +44.0, +150.4,        +44.0, +150.2,        sign-off
+                                    +209.1 ps             +208.9 ps
+   Hold, func, SS, TT, FF           +29.5, +18.9,         +29.6, +19.0,         sign-off
+                                    +10.3 ps              +10.3 ps
+   Setup and hold, shift, SS, FF    +5.32 ns, +10.3 ps    +5.32 ns, +10.3 ps    sign-off
+   Output setup, SS, TT, FF         +168.5, +240.8,       +165.9, +239.2,       sign-off
+                                    +281.7 ps             +280.4 ps
+   Output hold, SS, TT, FF          +72.0, +50.6,         +71.6, +50.5,         sign-off
+                                    +35.9 ps              +35.8 ps
+   Mean arrival, SS, TT, FF         263.6, 196.8,         263.8, 197.0,         sign-off
+                                    159.2 ps              159.3 ps
+   Port registers from the mean     11.4 ps               11.8 ps               sign-off
+   Insertion, latest, SS and FF     299.9, 182.6 ps       302.1, 184.8 ps       clock report
+   Skew, macros included, SS, FF    28.7, 20.5 ps         30.4, 22.4 ps         clock report
+   Clock slew, TT, worst            32.2 ps               46.9 ps               sign-off
+   Cells added, removed, resized,   none, new layout      602, 0, 0, 0          sign-off ``frozen``
+   moved                                                  (goals 612, 0, 0, 0)
+   Nets rerouted                    none, new layout      174 (goal 710)        sign-off ``frozen``
+   Placed cells, SLVT share         43,558, 3.06%         44,160, 3.02%         Vt count
+   Utilization, start and final     52.21%, 53.73%        52.21%, 53.95%        utilization
+   Hold buffers                     2,462                 2,462                 hold-buffer count
+   Padded cells without their site  0 of 20,249           0 of 20,421           rule report
+   Trunk wire on M6 and M7          98.22%                98.22%                rule report
+   Shapes on reserved tracks        0                     0                     rule report
+   Leakage, TT and SS, cells        0.0639, 0.587 mW      0.0645, 0.593 mW      leakage script
+   Power, TT, workload              55.75 mW              55.91 mW              sign-off
+   Static drop, VDD and VSS         1.442%, 1.405%        1.444%, 1.407%        sign-off
+   ===============================  ====================  ====================  ==================
+
+The spares cost less than a picosecond of slack at the register paths and
+2.6 ps of output setup at SS, where the register of ``axi_rready`` shares
+its leaf with one group's flops. The clock moves more: the latest arrival
+and the skew grow by about 2 ps, and the worst clock slew, 46.9 ps at TT
+against the 60 ps limit, is at ``spare_g41_flop0``, at the end of the
+75 um branch in the northeast. The 43 leaves gain 506 um of wire and the
+clock network 0.05 mW. The 172 padded spare cells keep their free sites,
+and the trunks and reserved tracks are untouched.
+
+Scan keeps release 1.2's eight chains, seven of 1,146 ``core_clk`` flops
+and one of 90 ``apb_clk`` flops; the scan rule check counts 86 spare flops
+tied off and unloaded, and the shift simulation passes through every
+chain, also with ``apb_clk`` 2.5 ns late. The reset simulation leaves no
+control output unknown. Sign-off's ``equiv`` and ``rtl`` pass with the
+spare flops in the netlist, and the project's own check finds the final
+netlist without the spare and tie cells equal to the patched RTL.

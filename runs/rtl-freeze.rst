@@ -38,3 +38,11 @@ locked bench at 1.07 ns in the grade's sign-off (Run 016). An RTL change
 for timing would have needed a placed or routed path report under the
 sign-off constraints that Vt, sizing and placement could not meet; the
 grade's layout met 1.070 ns without one (Run 015).
+
+Release 1.3
+===========
+
+Release 1.3 changes no RTL. Its spare cells exist in the layout alone, and
+the final netlist without them equals release 1.1's patched RTL, which
+sign-off's ``equiv`` and ``rtl`` also pass with the spare flops in the
+netlist (Run 018).

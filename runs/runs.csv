@@ -16,3 +16,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 015,2026-12-24,caa9b18,release 1.2 layout at 1.070 ns: routed without violations (flow figures),0.045,0.000,0.012,0,0,19223,43567
 016,2026-12-24,d4c60e0,release 1.2: make signoff (three releases) and --release on a clean clone (PASS),0.044,0.000,0.010,0,0,19223,43558
 017,2026-12-25,0f75715,spare-cell ECO on release 1.2: 43 groups routed without violations (flow figures),0.044,0.000,0.012,0,0,19303,44160
+018,2026-12-25,c678760,release 1.3: make signoff (four releases) and --release on a clean clone (PASS),0.044,0.000,0.010,0,0,19303,44160

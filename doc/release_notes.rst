@@ -1,0 +1,330 @@
+.. ===========================================================================
+.. release_notes.rst : releases of cfu, newest first
+.. ===========================================================================
+
+==================
+CFU release notes
+==================
+
+The command fetch unit is the NVMe submission-queue front end of one PCIe
+port of an enterprise SSD controller, built as one flat ASAP7 block with
+nine ``fakeram_256x128`` macros (CFU specification, section 1). It has been
+handed over in the four releases below. Each was signed off on a clean
+clone in a release run of its own, which the run records keep.
+
+.. table:: Releases
+
+   =======  ==================  ==========  =========================================  ==========================  =======
+   Release  Commit              Core clock  Content                                    Sign-off configuration      Run
+   =======  ==================  ==========  =========================================  ==========================  =======
+   1.3      ``c678760``         1.070 ns    Release 1.2's layout with 43 spare groups  ``signoff/cfu_spare.toml``  Run 018
+   1.2      ``d4c60e0``         1.070 ns    Release 1.1 in a new layout, 933 MHz       ``signoff/cfu_g933.toml``   Run 016
+   1.1      ``1fd650d``         1.25 ns     Namespace write protection, ECO ``nswp``   ``signoff/cfu_nswp.toml``   Run 012
+                                            on release 1.0's layout
+   1.0      ``994a302``         1.25 ns     First release                              ``signoff/cfu.toml``        Run 010
+   =======  ==================  ==========  =========================================  ==========================  =======
+
+The RTL is frozen at commit ``7d4a025``. After it, an RTL change needs a
+reason from a report, a review or a failing test, and is entered in the
+RTL freeze record beside the run records. Release 1.1's change is a patch
+applied to a copy of the RTL (``eco/nswp/``). Release 1.2 changes no RTL
+and builds release 1.1's patched copy, and release 1.3 adds its spare
+cells in the layout alone.
+
+1 Release 1.3
+=============
+
+1.1 Change
+----------
+
+Release 1.3 is commit ``c678760``. It is release 1.2's routed
+layout, the 933 MHz grade with ``core_clk`` at 1.070 ns, with 43 groups of
+spare cells added, so that later fixes can be made in the metal layers
+alone. The groups hold 559 LVT spare cells and 43 tie cells, 602 cells in
+all, or 1.4% of the cells of the block. Each group has two scan flops, two
+inverters, two NAND2, two NOR2, an AO21, an AOI22, an OAI22, an XOR2 and a
+BUFx4, and a tie cell of its own that holds every input of the group low,
+scan enable and scan input included. The outputs are left open. The
+function, RTL and testbench are release 1.2's. The spare cells are
+specified in CFU specification, section 15.
+
+The groups are added by a scripted ECO stage (``flow/spare_eco.tcl``) on
+release 1.2's final database in ``build/spare``, which starts only once
+release 1.2's rebuild matches its released checksums. Release 1.3 is signed
+off with ``signoff/cfu_spare.toml``. Its hand-off views are in
+``views/release-1.3/`` (abstract, Liberty at SS and FF and one SDC per
+mode), with two further files:
+
+- The spare map (``spare_map.txt``, written by ``scripts/spare_map.py``
+  from the final DEF), which gives each group's tile, place, tie net and
+  clock leaf, and each spare cell's master and place.
+- The checksums of the final DEF, GDS, netlist, both SPEFs and both SDCs,
+  which ``make spare-check-release`` compares with a rebuild.
+
+1.2 Sign-off
+------------
+
+Release 1.3 is signed off (Run 018: release 1.3, in the run records). On a
+clean clone of ``0f75715``, ``make signoff`` rebuilt all four releases
+in 106 minutes and gave SIGNOFF PASS for each: ``cfu`` with 29 checks
+passed, ``cfu_nswp``, ``cfu_g933`` and ``cfu_spare`` with 30 each. Every
+own script passed on all four layouts, and the rebuilt final DEF, GDS,
+netlist, SPEFs and SDCs of releases 1.2 and 1.3 equal their committed
+checksums. ``signoff run signoff/cfu_spare.toml --release`` on the same
+clone, moved to ``c678760``, whose changes are documents and the record of the
+figures, then gives SIGNOFF PASS with 31 checks passed and nothing open (16 minutes).
+
+1.3 Closed in this release
+--------------------------
+
+- The spare plan. Release 1.2's core is divided into 20 um tiles, and every
+  tile that holds 50 um2 or more of release 1.2's cells gets one group,
+  which gives 43 groups. Of the tiles, 84 have rows, with 21,075 um2 of
+  rows and 6,582 um2 of cells (Run 017: spare cells). The derivation is
+  given in CFU specification, section 15.
+- Placement. Each group is placed into free sites of its tile with the
+  padding rule kept, and gcells at 90% usage or more in release 1.2's global
+  route are kept free of spare cells. No group moved out of its tile. Group
+  g26 lies in the slot between SG1 and NS, whose rows all belong to fetch's
+  placement region, and it joins that region.
+- Ties. Each group's inputs are held low by the group's tie cell, one net a
+  group (``tie_spare_g01_low`` to ``tie_spare_g43_low``).
+- Clock. Each group's two flops join an ungated ``core_clk`` leaf, one leaf
+  a group and 43 leaves in all. A leaf is taken only where its registers
+  keep 12 ps of hold at FF with the flops on it. Every wire, patch and via
+  of release 1.2 on those leaves is kept, as ``scripts/spare_wires.py``
+  checks.
+- Scan rules. The scan rule check passes a spare flop only when its scan
+  enable and scan input are tied low and its output is unloaded. It fails
+  on an unchained functional flop and on a spare with a live scan input.
+- The GDS is written without its time stamp, so two builds of one layout
+  are equal byte for byte. Release 1.2's checksums now include its GDS, and
+  ``make g933-check-release`` compares it.
+- The spare map is committed with the views and rebuilt and compared by
+  ``make spare-map``.
+- CI adds the lock check of ``signoff/cfu_spare.toml``.
+
+1.4 Open
+--------
+
+- Seven of the 43 groups, in the northeast, join leaves 30 to 75 um away,
+  because the nearer leaves' registers had less than 12 ps of FF hold with
+  the flops on them. The worst clock slew, 46.9 ps at TT against a limit of
+  60 ps, is at the end of the longest branch (``spare_g41_flop0``).
+- The spare flops are outside the scan chains. A change that puts one in a
+  register's place must stitch it into a chain.
+- The bench's banner, the SRAM estimates and the other open items of
+  release 1.2 stand.
+
+2 Release 1.2
+=============
+
+2.1 Change
+----------
+
+Release 1.2 is commit ``d4c60e0``. It is the 933 MHz speed grade of release
+1.1, for a controller that pairs with LPDDR4X-3733 memory. ``core_clk``
+runs at 1.070 ns, taken at 1:2 from the controller's 0.535 ns clock. The
+function, RTL and testbench are release 1.1's, unchanged, and no RTL change
+was needed. The layout is new. It is built in ``build/g933`` from release
+1.1's patched RTL, with LVT as the base and SLVT swapped in by setup
+repair. It keeps release 1.0's outline, pins, pin order, macro places,
+power grid and all three manufacturability rules, so it drops into the chip
+floorplan of the 800 MHz part. The grade is specified in CFU
+specification, section 14.
+
+The port budgets are release 1.0's in picoseconds, as below, which leave
+the block 530, 405 and 580 ps of the 1,070 ps period.
+
+.. table:: Port budgets of release 1.2
+
+   ====================================  ==========  ==========
+   Interface                             Outside     Inside
+   ====================================  ==========  ==========
+   Doorbell                              500 ps      530 ps
+   AXI4 read                             625 ps      405 ps
+   Sub-request, tag return, context      450 ps      580 ps
+   APB                                   4 ns        5.96 ns
+   ====================================  ==========  ==========
+
+The bench's 960-cycle round trip and its limit of 7.55 cycles per command
+check the microarchitecture, and release 1.2 gives 7.5397 at 1.07 ns
+(Run 016). The product's rate is set by the host. Its round trip of about
+1.2 us is 1,121 cycles at 1.070 ns, so the grade sustains about 8.8 cycles
+per command, about 106 million commands per second, as release 1.1 does
+(CFU specification, section 14.3).
+
+2.2 Sign-off
+------------
+
+Release 1.2 is signed off (Run 016: release 1.2, in the run records). On a
+clean clone of ``2ac2d97``, ``make signoff`` rebuilt all three releases in
+53 minutes and signed them off side by side, with the verdicts below. Every
+own script passed on all three layouts.
+
+.. table:: Sign-off of Run 016
+
+   =======  ==========================  ======================================
+   Release  Configuration               Verdict
+   =======  ==========================  ======================================
+   1.0      ``signoff/cfu.toml``        SIGNOFF PASS, 29 passed, final DEF at
+                                        its released checksum
+   1.1      ``signoff/cfu_nswp.toml``   SIGNOFF PASS, 30 passed
+   1.2      ``signoff/cfu_g933.toml``   SIGNOFF PASS, 30 passed
+   =======  ==========================  ======================================
+
+``make check-releases`` then found release 1.0 as released, and release
+1.1's netlist and final DEF as Run 012 built them. The clone was moved to
+``d4c60e0``, whose only change is the record of those figures, and
+``signoff run signoff/cfu_g933.toml --release`` gives SIGNOFF PASS there
+with 31 passed and nothing open. The committed SDCs and checksums of
+release 1.2 (``79bd3dc``) were then checked against the same build.
+
+2.3 Closed in this release
+--------------------------
+
+- The library set, the cell LEF list and the constraint files are flow and
+  synthesis variables, with release 1.0's lists as defaults. A clean-clone
+  rebuild kept release 1.0's checksum and release 1.1's netlist and final
+  DEF (Run 013), and ``make check-releases`` repeats the comparison.
+- The gap. Release 1.1's layout at 1.070 ns failed 317 endpoints at SS
+  setup, with a WNS of -113.3 ps on the flow's extraction, and 230
+  endpoints at -101.3 ps on sign-off's. All are register paths but 26
+  ``axi_arready`` inputs to fetch. Run 014 tables them by unit and class.
+- The grade's constraints hold ``scan_mode`` and ``scan_en`` at 0 in
+  ``func``, in the flow as in sign-off, and add no multicycle path.
+- The layout met the period without an RTL change. Its nine attempts
+  (Run 015) were taken against routing overflow at SG1's northeast corner,
+  the drop-in pins and a hold miss read only at sign-off. Fetch is kept in
+  the slot between SG1 and NS, M6 has no global-route derate, the pins are
+  copied from release 1.0, and the ECO reads the constraints again on
+  extracted wires.
+- Hand-off views of release 1.2 are in ``views/release-1.2/``: abstract,
+  Liberty at SS and FF and one SDC per mode, with the checksums of the
+  netlist, both SPEFs and the final DEF (``make g933-check-release``). The
+  abstract's 911 PIN entries equal those of release 1.0's abstract, all
+  reserved M6 and M7 tracks are free, and 120 model arcs a corner are within
+  bounds of flat timing (Run 016).
+- CI adds the grade's lock check, its flow through placement, its floorplan
+  check and its early sign-off check.
+
+2.4 Open
+--------
+
+The bench's banner prints ``core period 1.250 ns`` in the grade's runs,
+although they run at 1.07 ns, because the locked bench prints before its
+clock block reads the argument. Sign-off's own clock line reads
+1.070000. The macros' power, taken as 4.7 mW each, and their timing are
+estimates, as in release 1.1. At release the GDS had no checksum, because
+it held the time it was written. Its content was held by the final DEF's
+checksum and sign-off's checks of the GDS against the database, and the
+checksum was added in release 1.3 (section 1.3).
+
+3 Release 1.1
+=============
+
+3.1 Change
+----------
+
+Release 1.1 is commit ``1fd650d``. It adds write protection of namespaces.
+``NS_CMD`` bit 10 writes a new ``write_protect`` bit (bit 98) of the
+namespace entry. Parse fails a Write or Write Zeroes to a valid, attached,
+protected namespace with status 20h, after the namespace check (0Bh) and
+before the range check (80h). Read and Flush pass. The change is specified
+in CFU specification, section 13.
+
+The change went into release 1.0's routed layout as ECO ``nswp``. Release
+1.0's RTL, testbench and flow are unchanged. The RTL and testbench changes
+are patches under ``eco/nswp/`` that make applies to a copy, and the ECO is
+a scripted stage (``flow/nswp_eco.tcl``) on release 1.0's final database.
+
+3.2 Sign-off
+------------
+
+Release 1.1 is signed off (Run 012: release 1.1, in the run records). On a
+clean clone, ``make signoff`` rebuilt release 1.0 to a final DEF equal to
+the released one (SHA-256 ``3b154f32...``) and signed it off again
+(SIGNOFF PASS, ``signoff/cfu.toml``). It then ran the ECO and signed off
+release 1.1 (SIGNOFF PASS, 30 passed, ``signoff/cfu_nswp.toml``), and every
+own script passed on both layouts. ``signoff run signoff/cfu_nswp.toml
+--release`` then gives SIGNOFF PASS with nothing open.
+
+3.3 ECO size
+------------
+
+The size of the ECO, from sign-off's ``frozen`` check against release
+1.0's layout, is given below (Run 011, repeated by Run 012).
+
+.. table:: Size of ECO nswp
+
+   ================  ===========  ======================================
+   Figure            Goal         Measured
+   ================  ===========  ======================================
+   Cells added       at most 40   9 (one stage register, eight gates)
+   Cells removed     at most 10   3 tie cells freed by the splice
+   Cells resized     at most 10   0
+   Cells moved       0            0
+   Nets rerouted     at most 100  31
+   ================  ===========  ======================================
+
+3.4 Closed in this release
+--------------------------
+
+- The patch was found by comparing the patched and released synthesized
+  netlists point by point, macro inputs included (85 points differ,
+  Run 011). Only the new terms were spliced onto nets of the release,
+  found by simulating its netlist against terms of the RTL.
+- ``[frozen]`` keeps pins, pin order, outline, placement and clock tree,
+  with the three tie cells and the new register as its only exceptions.
+  ``equiv`` proves all 1,251 macro inputs and 8,121 registers (Run 011),
+  and ``rtl`` passes.
+- The new register hangs on its neighbour's leaf buffer and sits next to
+  it in scan chain 5, which now has 1,147 flops and inverts. The shift
+  simulation passes through all eight chains.
+- The testbench's write-protection cases pass on RTL and netlist in the
+  existing 12 runs, with coverage at 99.5% of lines and 98.2% of branches
+  and mutants at 29 of 30 and 19 of 20.
+- The staging check of the ``random`` test was wrong, not the design. Its
+  bound left out context writes that wait one cycle behind a context read.
+  Release 1.1's testbench counts them, and seeds 1 to 200 pass
+  (``make nswp-staging-seeds``). Release 1.0's bench keeps its check.
+- Hand-off views of release 1.1 are in ``views/release-1.1/``. The
+  abstract's pins equal release 1.0's, and all reserved M6 and M7 tracks
+  are free.
+
+4 Release 1.0
+=============
+
+4.1 Content
+-----------
+
+Release 1.0 is commit ``994a302``, the block at 800 MHz with all three
+manufacturability rules in force. Its RTL is the frozen RTL of commit
+``7d4a025``.
+
+4.2 Sign-off
+------------
+
+Release 1.0 is signed off (Run 010: release 1.0, in the run records). On a
+clean clone of it, ``make signoff`` rebuilt the block from synthesis to GDS
+with its hand-off views and gives SIGNOFF PASS in both modes at SS, TT and
+FF, and every own script passes on the same layout. ``signoff run
+signoff/cfu.toml --release`` then gives SIGNOFF PASS with nothing open
+(30 passed). The layout equals that of Run 009 byte for byte.
+
+4.3 Closed in this release
+--------------------------
+
+- The outline is frozen at 233.28 x 155.52 um in the floorplan and held by
+  the limits (die area at most 36,300 um2).
+- The scan chains are cut from the clock tree, and hold repair pads only
+  the ends that miss its margin. Hold buffers fell from 6,232 to 2,522 and
+  fast-corner hold rose from +9.6 to +10.5 ps (Run 009).
+- Hand-off views for chip integration: an abstract with the reserved M6 and
+  M7 tracks free, Liberty at SS and FF, one self-contained SDC per mode,
+  netlist, SPEF and GDS, each checked. The abstract and the models are
+  committed under ``views/`` and compared with the rebuilt ones on every
+  full sign-off run. The integration data are given in CFU block
+  integration.
+- Each testbench stimulus process has its own generator, so a netlist run
+  replays the RTL run's stimulus, and coverage runs in CI.
