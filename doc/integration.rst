@@ -352,6 +352,13 @@ SS and 3.9 to 8.3 ps at FF, within 0 to 20 ps. The farthest of its 903
 TT, 11.8 ps at FF), and the farthest of the 82 ``apb_clk`` port registers
 0.9 ps. Clock slew is 32.2 ps at TT (Run 016).
 
+Release 1.3 keeps release 1.2's tree and hangs the 86 spare flops on 43 of
+its ungated leaves. The mean arrival is 263.8 ps at SS, 197.0 ps at TT and
+159.3 ps at FF, the latest 302.1 ps at SS and 184.8 ps at FF, and the skew
+with the macros 30.4 ps and 22.4 ps. The farthest port register stands
+11.8 ps from the mean at SS. The worst clock slew, 46.9 ps at TT, is at the
+spare flop at the end of the longest new branch (Run 018).
+
 The registers at the ports stand close to the mean. In release 1.0 the
 sign-off finds the farthest of the 904 ``core_clk`` port registers 7.5 ps
 from the mean at SS, 6.2 ps at TT and 6.7 ps at FF, and the farthest of the
@@ -1059,6 +1066,11 @@ differ:
   of bounds.
 - The macros' power is the assumed 4.7 mW each, so the drop at the macros
   and 46.8 mW of the 55.8 mW are estimates.
+
+For release 1.3 (Run 018) they read as release 1.2's, except that the
+DRC deck's stock markers number 31,315, the hand-off netlist also holds the
+602 unconnected-output spare and tie cells, and the spare flops are in no
+scan chain (section 11).
 
 11 Spare cells
 ==============
