@@ -1069,8 +1069,8 @@ differ:
 
 For release 1.3 (Run 018) they read as release 1.2's, except that the
 DRC deck's stock markers number 31,315, the hand-off netlist also holds the
-602 unconnected-output spare and tie cells, and the spare flops are in no
-scan chain (section 11).
+559 spare cells, whose outputs are open, and their 43 tie cells, and the
+spare flops are in no scan chain (section 11).
 
 11 Spare cells
 ==============
