@@ -28,27 +28,39 @@ files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])
 gatesyn ref --top cfu -G TRACKER_DEPTH=${TRACKER_DEPTH:-32} $lib_flags --remove-port scan_out \
     -o "$work/in/ref.v" $files > "$work/ref.log" 2>&1
 
-# The stage's netlist with scan_out turned into an inner wire, and without
-# the instances that EQUIVALENCE_DROP names (spare cells and their ties,
-# which drive nothing).
+# The stage's netlist with scan_out turned into an inner wire, without the
+# instances that EQUIVALENCE_DROP names (idle spare cells and their ties,
+# which drive nothing), and with the renames of EQUIVALENCE_RENAME.
 NETLIST_STAGE=$stage laypnr -threads "${THREADS:-8}" -no_splash -exit flow/write_netlist.tcl > "$work/write.log" 2>&1
-EQUIVALENCE_DROP="${EQUIVALENCE_DROP:-}" python3 - "$FLOW_RESULTS/$stage.v" "$work/in/net.v" <<'PYTHON'
+EQUIVALENCE_DROP="${EQUIVALENCE_DROP:-}" EQUIVALENCE_RENAME="${EQUIVALENCE_RENAME:-}" python3 - "$FLOW_RESULTS/$stage.v" "$work/in/net.v" <<'PYTHON'
 import fnmatch, os, re, sys
 text = open(sys.argv[1]).read()
 patterns = os.environ["EQUIVALENCE_DROP"].split()
 if patterns:
+    exact = {pattern for pattern in patterns if not any(mark in pattern for mark in "*?[")}
+    globs = [pattern for pattern in patterns if pattern not in exact]
     kept, dropped = [], 0
     for statement in re.split(r'(?<=;)', text):
         match = re.match(r'\s*(\w+)\s+(\\\S+|\w+)\s*\(', statement)
-        if match and match.group(1) not in ("module", "input", "output", "wire", "inout", "assign") \
-                and any(fnmatch.fnmatchcase(match.group(2), pattern) for pattern in patterns):
-            dropped += 1
-            continue
+        if match and match.group(1) not in ("module", "input", "output", "wire", "inout", "assign"):
+            name = match.group(2).lstrip("\\")
+            if name in exact or any(fnmatch.fnmatchcase(name, pattern) for pattern in globs):
+                dropped += 1
+                continue
         kept.append(statement)
     if not dropped:
-        sys.exit(f"eqcheck.sh: EQUIVALENCE_DROP ({' '.join(patterns)}) matches no instance")
-    print(f"eqcheck.sh: {dropped} instances dropped ({' '.join(patterns)})")
+        sys.exit(f"eqcheck.sh: EQUIVALENCE_DROP ({len(patterns)} names) matches no instance")
+    print(f"eqcheck.sh: {dropped} instances dropped ({len(patterns)} names)")
     text = "".join(kept)
+# A spare flop that an ECO uses takes the name of the RTL register it holds,
+# so that the solver pairs the two by name.
+for pair in os.environ["EQUIVALENCE_RENAME"].split():
+    old, new = pair.split("=", 1)
+    pattern = re.compile(r'(^\s*\w+\s+)\\?' + re.escape(old) + r'(\s+\()', re.M)
+    text, count = pattern.subn(lambda m: m.group(1) + "\\" + new + " " + m.group(2).lstrip(), text)
+    if count != 1:
+        sys.exit(f"eqcheck.sh: EQUIVALENCE_RENAME names {old}, which is {count} instances, not one")
+    print(f"eqcheck.sh: {old} renamed {new}")
 text = re.sub(r'(module\s+cfu\s*\()([^;]*)\);', lambda m: m.group(1) + re.sub(r',\s*scan_out\b|\bscan_out\s*,', '', m.group(2)) + ');', text, count=1)
 text = re.sub(r'\boutput\s+(\[7:0\]\s*)scan_out\s*;', r'wire \1scan_out;', text)
 open(sys.argv[2], 'w').write(text)
