@@ -4,12 +4,17 @@
 # =============================================================================
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_map import MapError, read_used  # noqa: E402
+
 CHAINS = 8
 APB_CHAIN = 7
+SCAN_ENABLE = "scan_en"
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"}
 SYNCHRONIZERS = ("u_core_rst_sync", "u_apb_rst_sync", "u_apb.u_ack_sync", "u_apb.u_ready_sync",
                  "u_apb.u_irq_sync", "u_regs.u_req_sync")
@@ -255,6 +260,37 @@ def spare_faults(name, cells, ports, loads, drivers, chained):
     return faults
 
 
+def scan_enabled(net, ports, cells, drivers):
+    """Whether net is the scan-enable port's, through buffers and an even count of inverters."""
+    inverted = 0
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        if net == SCAN_ENABLE and ports.get(net) == "input":
+            return not inverted
+        sources = drivers.get(net, [])
+        if len(sources) != 1:
+            return False
+        master, pins = cells[sources[0][0]]
+        if not (is_buffer(master) or is_inverter(master)):
+            return False
+        inverted ^= is_inverter(master)
+        net = pins.get("A")
+    return False
+
+
+def used_faults(name, cells, ports, drivers, chained):
+    pins = cells[name][1]
+    faults = []
+    if name not in chained:
+        faults.append("not in a chain")
+    if pins.get("SE") is None:
+        faults.append("SE open")
+    elif not scan_enabled(pins["SE"], ports, cells, drivers):
+        faults.append(f"SE on {pins['SE']}, not on {SCAN_ENABLE}")
+    return faults
+
+
 def first_stage(name):
     return any(name.startswith(f"{unit}.stage1") for unit in SYNCHRONIZERS)
 
@@ -283,10 +319,15 @@ def main():
     parser.add_argument("--include", help="SystemVerilog include with each chain's length and polarity")
     parser.add_argument("--report", required=True)
     parser.add_argument("--rules", action="store_true", help="fail when a chain breaks a rule")
+    parser.add_argument("--used", help="spare cells that a metal-only ECO takes, one a line with its function")
     arguments = parser.parse_args()
 
     try:
+        used = read_used(arguments.used) if arguments.used else {}
         ports, cells, loads, drivers = read_netlist(arguments.netlist)
+        absent = [name for name in used if name not in cells]
+        if absent:
+            raise NetlistError(f"{len(absent)} cells of the used list are not in the netlist, such as {absent[0]}")
         flops = [name for name, (master, _) in cells.items() if master.startswith("SDFH")]
         plain = [name for name, (master, _) in cells.items() if master.startswith("DFF")]
         if not flops:
@@ -294,18 +335,29 @@ def main():
         domains = {name: clock_root(cells[name][1].get("CLK"), ports, cells, drivers) for name in flops}
         MODE_NETS.update(find_mode_nets(loads, cells))
         chains = [trace_chain(index, ports, cells, loads) for index in range(CHAINS)]
-    except (OSError, NetlistError) as error:
+    except (OSError, NetlistError, MapError) as error:
         print(f"scan_chains: FAIL {error}")
         return 1
 
     # Spare cells added by an ECO are left out of coverage only while their
-    # scan inputs are tied low and their output drives nothing.
+    # scan inputs are tied low and their output drives nothing. A spare flop
+    # that a later ECO takes is scanned like any other.
     chained = {flop: index for index, (chain, _) in enumerate(chains) for flop in chain}
-    spares = {name: spare_faults(name, cells, ports, loads, drivers, chained) for name in flops if is_spare(name)}
+    spare_flops = [name for name in flops if is_spare(name)]
+    taken = {name: used_faults(name, cells, ports, drivers, chained) for name in spare_flops if name in used}
+    spares = {name: spare_faults(name, cells, ports, loads, drivers, chained)
+              for name in spare_flops if name not in used}
     idle = [name for name, faults in spares.items() if not faults]
     broken = [name for name, faults in spares.items() if faults]
-    spare_line = f"spare flops {len(spares)}"
-    if idle and broken:
+    unscanned = [name for name, faults in taken.items() if faults]
+    spare_line = f"spare flops {len(spare_flops)}"
+    if arguments.used:
+        spare_line += f", {len(taken)} used"
+        if idle:
+            spare_line += f", {len(idle)} tied off and unloaded"
+        if broken:
+            spare_line += f", {len(broken)} not" + ("" if idle else " tied off and unloaded")
+    elif idle and broken:
         spare_line += f", {len(idle)} tied off and unloaded, {len(broken)} not"
     elif idle:
         spare_line += ", tied off and unloaded"
@@ -313,8 +365,9 @@ def main():
         spare_line += ", none tied off and unloaded"
 
     # Coverage of the functional flops
-    functional = [name for name in flops if not is_spare(name)]
-    stitched = sum(not is_spare(flop) for chain, _ in chains for flop in chain)
+    functional = [name for name in flops if not is_spare(name) or name in used]
+    counted = set(functional)
+    stitched = sum(flop in counted for chain, _ in chains for flop in chain)
     per_clock = defaultdict(int)
     for name in functional:
         per_clock[domains[name]] += 1
@@ -327,12 +380,19 @@ def main():
         count = f"{len(broken)} spare flop" + ("s are" if len(broken) > 1 else " is")
         findings.append(("spare", f"{count} not tied off and unloaded, such as {broken[0]} "
                          f"({', '.join(spares[broken[0]])})"))
+    if unscanned:
+        count = f"{len(unscanned)} used flop" + ("s are" if len(unscanned) > 1 else " is")
+        findings.append(("used", f"{count} not scanned like the others, such as {unscanned[0]} "
+                         f"({', '.join(taken[unscanned[0]])})"))
 
     lines = [f"netlist {arguments.netlist}",
              f"scan flops {len(functional)}, " + ", ".join(f"{count} on {root}" for root, count in sorted(per_clock.items(), key=str)),
-             spare_line,
-             "",
-             f"{'chain':<6} {'length':>7} {'inverts':>8} {'core_clk':>9} {'apb_clk':>8}  last flop"]
+             spare_line]
+    if arguments.used:
+        gates = len(used) - len(taken)
+        lines.append(f"used spares {len(used)}, {len(taken)} flop{'s' if len(taken) != 1 else ''} and "
+                     f"{gates} gate{'s' if gates != 1 else ''}, from {arguments.used}")
+    lines += ["", f"{'chain':<6} {'length':>7} {'inverts':>8} {'core_clk':>9} {'apb_clk':>8}  last flop"]
     for index, (chain, inverts) in enumerate(chains):
         core = sum(domains[flop] == "core_clk" for flop in chain)
         apb = sum(domains[flop] == "apb_clk" for flop in chain)
