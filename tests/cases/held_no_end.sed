@@ -1,0 +1,3 @@
+# expect: has no END NETS
+# The NETS section is cut off.
+/^END NETS$/d
