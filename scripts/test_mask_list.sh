@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# ============================================================================
+# test_mask_list.sh : the mask list fails on each spoiled GDS
+# ============================================================================
+
+# A case is a script that writes a spoiled copy of the released GDS. Its
+# expect line gives a pattern that the check's output must hold. The
+# released GDS compared with itself must pass with no layer differing.
+set -u
+cd "$(dirname "$0")/.."
+
+release=${1:-build/spare/results/final.gds}
+python=${PYTHON_EXE:-/opt/eda/bin/python3}
+: "${MASK_LIST_OPTIONS:?MASK_LIST_OPTIONS gives the allowed layers and the extra layer names}"
+read -r -a options <<< "$MASK_LIST_OPTIONS"
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+missed=0
+
+if [ ! -s "$release" ]; then
+    echo "test_mask_list: no $release"
+    exit 1
+fi
+
+# Same file on both sides
+output=$("$python" scripts/mask_list.py "$release" "$release" "${options[@]}" 2>&1)
+status=$?
+if [ "$status" -eq 0 ] && printf '%s\n' "$output" | grep -q '^pass  mask_list: 0 layers differ'; then
+    echo "passes  identical ($(printf '%s\n' "$output" | grep '^pass' | head -1))"
+else
+    echo "MISSED  identical (exit $status, $(printf '%s\n' "$output" | grep -E '^(pass|FAIL)' | head -1))"
+    missed=$((missed + 1))
+fi
+
+# Spoiled copies
+for case in tests/cases/mask_list_*.py; do
+    [ -e "$case" ] || continue
+    name=$(basename "$case" .py)
+    expect=$(sed -n 's/^# expect: //p' "$case")
+    if ! "$python" "$case" "$release" "$work/spoiled.gds" > "$work/case.log" 2>&1; then
+        echo "MISSED  $name (the case did not run: $(tail -1 "$work/case.log"))"
+        missed=$((missed + 1))
+        continue
+    fi
+    if cmp -s "$release" "$work/spoiled.gds"; then
+        echo "MISSED  $name (the case changes nothing in $release)"
+        missed=$((missed + 1))
+        continue
+    fi
+    output=$("$python" scripts/mask_list.py "$release" "$work/spoiled.gds" "${options[@]}" 2>&1)
+    status=$?
+    if [ "$status" -ne 0 ] && [ -n "$expect" ] && printf '%s\n' "$output" | grep -qE "$expect"; then
+        echo "caught  $name ($(printf '%s\n' "$output" | grep -E "$expect" | head -1 | cut -c 1-160))"
+    else
+        echo "MISSED  $name (exit $status, no '$expect')"
+        missed=$((missed + 1))
+    fi
+    rm -f "$work/spoiled.gds"
+done
+
+echo "test_mask_list: $missed cases missed"
+[ "$missed" -eq 0 ]
