@@ -216,7 +216,8 @@ Parse takes one command every two cycles and checks, in this order:
    =====================================================  ======  ============================
    Failing condition                                      Status  Name
    =====================================================  ======  ============================
-   Opcode not 00h, 01h, 02h or 08h                        01h     Invalid Command Opcode
+   Opcode not 00h, 01h, 02h or 08h, or 08h with           01h     Invalid Command Opcode
+   ``CTRL.WZ_REJECT`` set (release 1.4)
    FUSE (DW0 bits 9:8) or PSDT (DW0 bits 15:14) not zero  02h     Invalid Field in Command
    NSID 0 or above 256, namespace not valid, or not       0Bh     Invalid Namespace or Format
    attached to the queue's function
@@ -231,6 +232,22 @@ A command takes the status of the first check it fails, so the order is
 Read and Flush pass the write-protection check. Release 1.0 has no such
 check. It ignores ``NS_CMD`` bit 10, so a Write or Write Zeroes passes
 whatever software writes there.
+
+Release 1.4 adds ``CTRL.WZ_REJECT`` for a controller that does not advertise
+Write Zeroes in the ONCS field of Identify Controller. With the bit set, a
+Write Zeroes fails the first check with 01h, so it never takes 20h, 0Bh or
+80h, and leaves as one sub-request with that status like any failed command.
+With the bit clear, release 1.3's checks hold unchanged. Releases 1.0 to 1.3
+read the bit as 0 and ignore writes to it.
+
+The status is formed from the checked stage's registers and is taken at the
+command's context write, so the bit is sampled in that cycle, not when the
+command enters the stage. A Write Zeroes that waits in parse for a free tag
+takes a change of the bit made while it waits. A command past its context
+write keeps its status. The bit takes effect in the core several cycles
+before its APB write ends, so a Write Zeroes that is in parse between the two
+may take either status. The bit can be changed at any time, with no
+``FETCH_STOP`` or idle state.
 
 NLB is DW12 bits 15:0 (zero-based), SLBA DW11:DW10, NSID DW1, CID DW0 bits
 31:16, PRP1 DW7:DW6 and PRP2 DW9:DW8.
@@ -302,7 +319,7 @@ nothing and reads 0. Bits not listed read 0 and ignore writes.
    ======  ===================  ====  ===========  ==========================================================
    Offset  Name                 Type  Reset        Fields
    ======  ===================  ====  ===========  ==========================================================
-   000h    CTRL                 RW    0000_0000h   0 FETCH_STOP
+   000h    CTRL                 RW    0000_0000h   0 FETCH_STOP, 1 WZ_REJECT (release 1.4)
    004h    STATUS               RO    .            0 READY (scrub done), 1 IDLE, 2 FATAL, 3 DELETE_PENDING
    008h    ARB_WEIGHT           RW    0001_0307h   7:0 high, 15:8 medium, 23:16 low (credits weight + 1)
    00Ch    ARB_BURST            RW    0000_0002h   1:0 arbitration burst: 0 one, 1 two, 2 or 3 four entries

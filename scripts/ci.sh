@@ -44,6 +44,8 @@ step nswp_source  make nswp-source
 step nswp_bench   signoff_step signoff/cfu_nswp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-nswp
 step g933_lock    signoff_step signoff/cfu_g933.toml --only lock --out build/ci/signoff-g933
 step spare_lock   signoff_step signoff/cfu_spare.toml --only lock --out build/ci/signoff-spare
+step wzr_source   make wzr-source
+step wzr_bench    signoff_step signoff/cfu_wzr.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-wzr
 step g933_place   make g933-place
 step g933_floorplan make g933-check-floorplan
 step g933_early   make g933-early
