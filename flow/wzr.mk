@@ -393,3 +393,16 @@ wzr-copy-release: wzr-views
 wzr-crossings: wzr-patch
 	python3 scripts/spare_crossings.py $(SPARE_RESULTS)/final.def $(SPARE_RESULTS)/final.def \
 	    --cells "($$(grep -v '^#' $(WZR_USED) | awk '{ print $$1 }' | paste -sd'|'))$$"
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+.PHONY: wzr-picture
+
+# Release 1.4 with its used spare cells and the wires of the patch nets
+wzr-picture: wzr-finish
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/spare_picture.py -rd picture=used \
+	    -rd def_in=$(WZR_RESULTS)/final.def -rd used=$(WZR_USED) -rd nets=$(WZR_RESULTS)/wzr_nets.txt \
+	    -rd png_out=doc/images/cfu_wzr_layout.png
