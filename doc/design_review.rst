@@ -545,3 +545,90 @@ configurations.
        every wire, patch and via of the 43 leaves as in release 1.2. Run
        018: sign-off's FF hold in both modes against release 1.2's
        +10.3 ps, and no hold buffer added (section 15.7).
+
+7 Release 1.4
+=============
+
+The plan of release 1.4, Write Zeroes refusal as a metal-only ECO on
+release 1.3 (CFU specification, section 16), was reviewed by reading the
+plan against the project's checks, release 1.3's netlist and layout, and
+Run 018. Run 019 is the ECO stage's development and Run 020 the release run
+of all five configurations.
+
+.. list-table:: Findings on release 1.4
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - Used spares keep their ``spare_*`` names, so the project's scan rule
+       check, its equivalence step (which drops ``spare_* tie_spare_*``)
+       and the spare map would treat the new register and gates as unused:
+       the rule check fails the chained flop, the equivalence step deletes
+       the register and its gates, and the map fails the group on an input
+       off its tie net.
+     - High
+     - The patch step writes the used list
+       (``views/release-1.4/spare_used.txt``), and all three read it. A
+       used flop is a functional flop that must be chained with scan enable
+       from ``scan_en``, only idle spares and the ties that reach only idle
+       spares are dropped before equivalence (``scripts/spare_unused.py``),
+       and the map reports the used cells with their nets (sections 16.4
+       and 16.5).
+     - Run 019: on release 1.4's final layout the scan rules print ``spare
+       flops 86, 1 used, 85 tied off and unloaded`` and pass, 592 idle
+       cells are dropped and the check finds the netlist equal to the
+       patched RTL, and the map lists the 10 used cells. The bad inputs
+       ``scan_rules_used_unchained`` and ``spare_map_unused_live_enable``
+       (with ``scan_rules_unused_live_enable``) fail as they should on
+       releases 1.3 and 1.4 (``make wzr-test-checks``,
+       ``make wzr-test-spare-1.3``).
+   * - W2
+     - Synthesis decodes the opcode again in the 20h, 80h and
+       single-sub-request terms, so a term on the ``opcode_bad`` net alone
+       gives 21h for a 08h to a valid, attached, write-protected namespace
+       with the bit set.
+     - High
+     - The term goes on opcode bit 0 where the checks read it,
+       ``op[0] | (WZ_REJECT & op[3])``, so that 08h is checked as 09h, while
+       split and the context keep the fetched opcode. The load split was
+       traced load by load to the registers and macro pins each reaches
+       and confirmed by equivalence on the patched netlist before routing
+       (section 16.4).
+     - Run 019: the ``wz_reject`` test's status case gives exactly 01h in
+       the sub-request and the context for 08h to a write-protected
+       namespace with the bit set; the project's equivalence check on the
+       patched and final netlists and sign-off's ``equiv`` and ``rtl``
+       pass. Run 020: the same in the release run.
+   * - W3
+     - Chains are cut by clock leaf, and a bare scan hop from another leaf
+       to a spare flop on a long northeast leaf misses FF shift hold by
+       about 15 ps, with no hold buffer possible in a metal-only change.
+     - High
+     - The register is ``spare_g07_flop0`` on ``clknet_leaf_87_core_clk``
+       and joins chain 3 between ``older_q[3][13]`` and
+       ``older_q[3][14]``, two chain-adjacent flops on the same leaf. Both
+       new hops keep the 12 ps margin without a delay cell, and the chain
+       table records chain 3 at 1,147 flops, now inverting (section 16.5).
+     - Run 019: the hops keep 18.2 and 13.6 ps of FF shift hold in the
+       flow's timing, and the shift simulation passes through all eight
+       chains with the new table. Run 020: sign-off's FF hold in shift mode
+       and the integration notes' chain table.
+   * - W4
+     - The plan stated the sampling cycle wrongly. The status is
+       combinational from the checked stage and is taken at the
+       ``context_write`` edge, so a 08h that waits there for a tag sees a
+       change of the bit made while it waits.
+     - Medium
+     - The specification and the interface document give the
+       ``context_write`` edge as the sampling cycle, and the reference
+       model accepts either status only for a 08h whose context write can
+       fall between the register write and the end of its APB transfer
+       (sections 16.2 and 4.1 of the interface document).
+     - Run 019: the ``wz_reject`` test's tag-wait case holds all 256 tags,
+       changes the bit while a 08h waits in parse and checks the new
+       status exactly; the random test toggles the bit under traffic.

@@ -43,6 +43,14 @@ so everything that this document gives for release 1.2 holds for release
 flops join (section 4.2) and the views (section 9.4). Its figures come from
 Run 018, the release run of all four releases.
 
+Release 1.4 is release 1.3's layout with ``CTRL.WZ_REJECT`` made from ten
+of its spare cells in M1 to M5 and V1 to V4 alone (CFU specification,
+section 16). Its cell layers and M6 to M9 are release 1.3's shape for
+shape, so everything that this document gives for release 1.3 holds for
+release 1.4, apart from the register (section 12), scan chain 3 (section
+7) and the views (section 9.4). Its figures come from Run 020, the release
+run of all five releases.
+
 Every figure names the run that made it. Unless a row or a sentence names
 release 1.1, the figures in this document are release 1.0's and come from
 Run 009: scan chains in clock-tree order, whose layout was built by the flow
@@ -622,6 +630,27 @@ flops, so none inverts. Its flops stand in other chains and other orders
 than in releases 1.0 and 1.1. Scan patterns made for one release do not fit
 another.
 
+Release 1.3 keeps release 1.2's chains, its spare flops in none. Release
+1.4 stitches the new register ``spare_g07_flop0`` into chain 3 between
+``u_stage.older_q[3][13]`` and ``u_stage.older_q[3][14]``, two neighbours
+on its clock leaf, so chain 3 holds 1,147 flops and inverts. The other
+seven chains are release 1.2's.
+
+.. table:: Scan chains of release 1.4, scan chain report of Run 020
+
+   =====  ========  =====  =======
+   Chain  Clock     Flops  Inverts
+   =====  ========  =====  =======
+   0      core_clk  1,146  no
+   1      core_clk  1,146  no
+   2      core_clk  1,146  no
+   3      core_clk  1,147  yes
+   4      core_clk  1,146  no
+   5      core_clk  1,146  no
+   6      core_clk  1,146  no
+   7      apb_clk   90     no
+   =====  ========  =====  =======
+
 Shift needs ``scan_en`` and ``scan_mode`` at 1 and both clocks at 10 ns.
 ``scan_en`` also enables every clock gate, and ``scan_mode`` bypasses the
 reset synchronizers. Each ``scan_out`` is driven by an AND2 of its chain's
@@ -971,6 +1000,30 @@ reference register for the port budgets, the register nearest the mean
 clock arrival, which the spare flops moved by 0.3 ps. The GDS of every release is
 written without a time stamp, so a rebuild gives the same file.
 
+Release 1.4 has views of its own, built from the ECO layout in the same
+way, with the used list, the spare map and the mask list beside them, and
+the checksums that ``make wzr-check-release`` compares with a rebuild.
+
+.. table:: Views of release 1.4
+
+   =========================  ==================================================
+   Item                       Release 1.4
+   =========================  ==================================================
+   Final layout               release 1.3's layout with the patch routed on M2
+                              to M5 (Run 019, rebuilt in Run 020)
+   Built and checked by       ``make wzr-views``
+   Build folder               ``build/wzr/views``
+   Committed LEF and Liberty  ``views/release-1.4``, with ``spare_used.txt``,
+                              ``spare_map.txt`` and ``mask_list.txt``
+   Sign-off configuration     ``signoff/cfu_wzr.toml``
+   =========================  ==================================================
+
+Its abstract has release 1.3's pins and outline, so it replaces release
+1.3's in the chip floorplan. The mask list gives the layers to order for
+the metal-only revision: M2, M3, M4 and M5 and V1, V2, V3 and V4. Every
+other layer of release 1.3's masks is reused, M1 included, whose merged
+shapes are unchanged.
+
 The netlist, parasitics, timing models and GDS of one release do not
 describe the other, so the chip must take every view of the block from the
 same release, together with its scan chain table (section 7).
@@ -1105,3 +1158,34 @@ must also be stitched into a scan chain, or the scan rule check fails on it
 and the chain table changes; a change that leaves it out of the chains
 loses that register's scan coverage. The padding rule holds around every
 spare, so no cell has to move to reach its pins.
+
+12 Write Zeroes refusal
+=======================
+
+Release 1.4 adds ``CTRL`` bit 1, ``WZ_REJECT``, reset 0 with the rest of
+``CTRL`` on a core reset. With it set, opcode 08h ends with status 01h,
+Invalid Command Opcode, in one sub-request. Firmware sets it when
+Identify Controller does not advertise Write Zeroes. The bit is sampled at
+the command's context write, so it may change at any time, and a Write
+Zeroes in parse while the APB write completes may take either status
+(interface document, section 4.1).
+
+The register and its logic are ten spare cells of groups g07 and g39,
+listed in ``views/release-1.4/spare_used.txt`` and, with every pin's net,
+in the spare map. A later change must leave them alone and choose among
+the other 549 spare cells.
+
+.. table:: Spare cells that release 1.4 uses
+
+   ======  ===============================================  ===================================
+   Group   Cells                                            Function
+   ======  ===============================================  ===================================
+   g07     ``flop0``                                        ``WZ_REJECT`` register, in chain 3
+   g07     ``inv0``, ``aoi22``, ``nor0``                    register output, write multiplexer,
+                                                            reset
+   g07     ``nand0``, ``inv1``, ``nand1``                   read-back into ``cross_rdata[1]``
+   g07     ``buf``                                          drives the wire to parse
+   g39     ``ao21``, ``inv0``                               opcode bit 0 as parse's checks read
+                                                            it
+   ======  ===============================================  ===================================
+

@@ -1982,6 +1982,11 @@ its net ``tie_spare_<group>_low``. The spare map
 its box, its tie net and its clock leaf, and each cell's place and
 orientation. The script fails on a group that lacks a cell, an input off
 its tie net, a loaded output or an unclocked flop.
+From release 1.4 on, the map, the scan rule check and the equivalence
+step also read the list of used spares that a metal-only change writes
+(section 16.4). A listed cell is reported with its nets, a listed flop must
+be chained like any other, and only the idle spares and the ties that reach
+them alone are dropped before equivalence.
 
 The sign-off configuration bounds the ECO with goals that the derivation
 gives. The goal on nets rerouted counts the nets that the stage adds or
@@ -2065,3 +2070,259 @@ chain, also with ``apb_clk`` 2.5 ns late. The reset simulation leaves no
 control output unknown. Sign-off's ``equiv`` and ``rtl`` pass with the
 spare flops in the netlist, and the project's own check finds the final
 netlist without the spare and tie cells equal to the patched RTL.
+
+16 Release 1.4, Write Zeroes refusal
+====================================
+
+16.1 Change
+-----------
+
+Release 1.4 adds ``CTRL.WZ_REJECT``, which makes the unit refuse Write
+Zeroes (08h) with Invalid Command Opcode, for firmware that stops
+advertising the command in the ONCS field of Identify Controller. The bit
+is made from release 1.3's spare cells in the metal layers alone. The cell
+layers (wells, implants, active, gate, local interconnect and V0) and M6 to
+M9 with the vias above M5 are release 1.3's, and only M1 to M5 and V1 to V4
+change. No cell is added, removed, resized or moved, fill included, so no
+hold buffer can be added either. The limits stay release 1.2's at
+1.070 ns.
+
+.. table:: What release 1.4 changes
+
+   ======================  ==============================  ==================================
+   Item                    Release 1.3                     Release 1.4
+   ======================  ==============================  ==================================
+   Function                release 1.1's                   ``CTRL.WZ_REJECT`` added
+   RTL and testbench       release 1.1's patched copy      that copy with ``eco/wzr``'s
+                                                           patches, in ``build/wzr/src``
+   Design file             ``design_g933.json``            ``design_wzr.json``, 1.070 ns
+   Layout                  release 1.2's with 43 spare     release 1.3's, 10 spare cells
+                           groups                          joined in M1 to M5
+   Sign-off configuration  ``signoff/cfu_spare.toml``      ``signoff/cfu_wzr.toml``
+   Frozen start            release 1.2's final DEF         release 1.3's final DEF, upper
+                                                           masks held shape for shape
+   Build folder            ``build/spare``                 ``build/wzr``
+   Views                   ``views/release-1.3``           ``views/release-1.4``, with the
+                                                           used spares and the mask list
+   ======================  ==============================  ==================================
+
+16.2 Function
+-------------
+
+``CTRL`` bit 1 is ``WZ_REJECT``, read and write, cleared with the rest of
+``CTRL`` by a core reset and written and read through the APB crossing as
+``FETCH_STOP`` is. With the bit set, opcode 08h fails the first check of
+section 4.1 of the interface document with 01h, so it never takes 20h, 0Bh
+or 80h, and leaves as one sub-request with a tag and a context like any
+failed command, in order. With the bit clear the unit behaves as release
+1.3.
+
+The status is combinational from the checked stage's registers and is
+taken by split and the context at the ``context_write`` edge, which is
+therefore the cycle in which the bit is sampled. A Write Zeroes that waits
+in parse for a tag takes a change of the bit made while it waits, and a
+command past its ``context_write`` edge keeps its status. The register
+write lands several cycles before its APB transfer ends, so the testbench
+accepts either status for a Write Zeroes that is in parse between the two,
+and checks exact statuses outside that window.
+
+16.3 RTL and testbench patches
+------------------------------
+
+The change is ECO ``wzr``. ``eco/wzr/rtl.patch`` adds the register to
+``cfu_regs`` beside ``fetch_stop``, its read-back in the ``CTRL`` read data,
+a port to ``cfu_parse`` and one term of ``opcode_bad``, ``wz_reject &
+(stage_opcode == 08h)``. ``eco/wzr/tb.patch`` gives the reference model the
+bit, with its sampling window, and adds the ``wz_reject`` test (reset
+value, write and read back, statuses with the bit at 0, 1 and 0 again, a
+flow of 600 commands with eight changes, a stalled sub-request port and a
+Write Zeroes held in parse by a full tag pool). The random test runs with
+the bit toggled under traffic. Both patches apply in name order to release
+1.1's patched copy, which releases 1.2 and 1.3 use, and the locked
+testbench and release 1.1's patches stay as they are. The sign-off
+configuration allows twelve bench runs, so ``+test=wz_reject +seed=2``
+takes the place of the second random seed, and the bit-clear random run is
+seed 1.
+
+The patched RTL is synthesised by the grade's script. Against that flat
+netlist, sign-off's ``equiv`` left 12 macro inputs of the queue state's
+parity trees undecided, as release 1.1's did. The reference netlist is
+therefore composed by unit (``make wzr-reference``): ``cfu_regs``,
+``cfu_parse`` and the top from the patched build by unit, and the other
+units from release 1.2's build by unit, each build first checked equal to
+its flat netlist.
+
+16.4 Patch
+----------
+
+The patch is the table ``eco/wzr/patch.txt``, applied to release 1.3's
+final database by ``flow/wzr_eco.tcl``. Every net that it taps is named
+there and found by query before the patch is applied. The functional taps
+are matched against terms of the RTL by simulating release 1.3's netlist on
+random register values (``make wzr-taps``, with ``eco/wzr/terms.txt``), and
+the read data and the scan hop are checked by structure in the stage.
+
+.. table:: Nets of release 1.3 that the patch taps
+
+   ===================  =======================================  ================================
+   Net                  Carries                                  Found by
+   ===================  =======================================  ================================
+   ``u_regs._1547_``    ``CTRL`` write enable, write strobe and  term ``ctrl_write``
+                        address 000h
+   ``u_regs._1548_``    its complement                           term ``~ctrl_write``
+   ``net1005``          ``command_data[1]``                      term ``command_data1``
+   ``net2449``          core reset, active high                  term ``core_reset``
+   ``u_regs._0531_``    address 000h                             term ``hit_ctrl``
+   ``u_regs._0926_``    read data bit 1 before the capture gate  A2 and A3 of the gate driving
+                                                                 ``cross_rdata[1]``
+   ``net973``           ``stage_opcode[0]``                      term ``opcode0``
+   ``_0334_``           ``stage_opcode[3]``                      term ``opcode3``
+   ``u_stage._00526_``  scan hop ``older_q[3][13]`` to           QN and SI on one net, both flops
+                        ``older_q[3][14]``                       on the register's leaf
+   ``net410``           scan enable                              term ``scan_enable``
+   ===================  =======================================  ================================
+
+The register and the read-back use group g07, 15 to 20 um from the ``CTRL``
+logic of ``u_regs``, and the opcode term group g39, 5 to 10 um from
+parse's checks in the northeast. The register is ``spare_g07_flop0``, which
+holds ``WZ_REJECT`` itself, so that its QN gives the complement, as the
+synthesised register does. Its next state is ``~core_reset &
+(ctrl_write ? command_data[1] : WZ_REJECT)``.
+
+.. table:: Spare cells used
+
+   ===================  =============================================  =======================
+   Cell                 Pins and nets                                  Function
+   ===================  =============================================  =======================
+   ``spare_g07_flop0``  D ``wz_reject_next``, SI ``u_stage._00526_``,  ``WZ_REJECT`` register
+                        SE ``net410``, QN ``wz_reject_q_n``
+   ``spare_g07_inv0``   A ``wz_reject_q_n``, Y ``wz_reject``           register output
+   ``spare_g07_aoi22``  A1 ``u_regs._1547_``, A2 ``net1005``,          write multiplexer
+                        B1 ``u_regs._1548_``, B2 ``wz_reject``,
+                        Y ``wz_reject_hold_n``
+   ``spare_g07_nor0``   A ``net2449``, B ``wz_reject_hold_n``,         synchronous reset
+                        Y ``wz_reject_next``
+   ``spare_g07_nand0``  A ``u_regs._0531_``, B ``wz_reject``,          read-back
+                        Y ``wz_reject_read_n``
+   ``spare_g07_inv1``   A ``u_regs._0926_``, Y ``rdata1_n``            read-back
+   ``spare_g07_nand1``  A ``rdata1_n``, B ``wz_reject_read_n``,        read-back, to A2 and A3
+                        Y ``rdata1``                                   of ``u_regs._2221_``
+   ``spare_g07_buf``    A ``wz_reject``, Y ``wz_reject_far``           drives the 200 um wire
+                                                                       to parse
+   ``spare_g39_ao21``   A1 ``wz_reject_far``, A2 ``_0334_``,           opcode term
+                        B ``net973``, Y ``opcode0_checked``
+   ``spare_g39_inv0``   A ``opcode0_checked``,                         its complement
+                        Y ``opcode0_checked_n``
+   ===================  =============================================  =======================
+
+Synthesis decodes the opcode again in the 20h, 80h and single-sub-request
+terms, so a term on ``opcode_bad``'s net alone would give 21h for a Write
+Zeroes to a write-protected namespace. The term therefore goes on opcode
+bit 0 where the checks read it: ``opcode0_checked = op[0] | (WZ_REJECT &
+op[3])``, so that 08h is checked as 09h. The loads of ``stage_opcode[0]``
+were split by tracing each one to the registers and macro pins that it
+reaches. The checks' loads (``u_parse._1997_`` A2 and A3,
+``u_parse._2000_`` D and ``u_parse._1944_`` A, and ``u_parse._1989_`` B on
+the complement) reach only the status bits of the context word (bits 85 to
+92), ``split.status``, ``split.lba`` and ``split.remaining``, and move to
+the new nets. The loads that carry the opcode itself (``u_split._1669_``,
+to ``split.opcode``, and ``rebuffer972``, to context bit 41) keep the
+fetched value. Only 08h among the served opcodes has bit 3 set, and every
+opcode that the term changes is invalid before and after, so the checks
+give the RTL's status for every opcode. The split was confirmed point by
+point on the patched netlist before routing: the project's equivalence
+check found it equal to the patched RTL, and sign-off's ``equiv`` (every
+register and macro input) and ``rtl`` passed on the final netlist.
+
+16.5 Scan
+---------
+
+``spare_g07_flop0`` sits on ``clknet_leaf_87_core_clk``, the leaf that
+release 1.3 gave group g07. It joins chain 3 between ``older_q[3][13]``
+and ``older_q[3][14]``, two chain-adjacent flops on the same leaf about
+2 um from it, with scan enable from ``net410``, a buffered copy of
+``scan_en`` that the neighbours share. Both new hops stay on one leaf, so
+they see no skew between leaves. In the flow's own timing the hop into the
+register keeps 18.2 ps of FF shift hold and the hop out of it 13.6 ps,
+both above the 12 ps margin, so no delay cell was needed. Chain 3 grows to
+1,147 flops and, with one more QN stage, now inverts. No other chain
+changes.
+
+.. table:: Scan chains of release 1.4
+
+   =====  ======  =======  ============  =====================================
+   Chain  Length  Inverts  Clock         Change from release 1.3
+   =====  ======  =======  ============  =====================================
+   0-2    1,146   no       ``core_clk``  none
+   3      1,147   yes      ``core_clk``  ``spare_g07_flop0`` added, polarity
+                                         turned
+   4-6    1,146   no       ``core_clk``  none
+   7      90      no       ``apb_clk``   none
+   =====  ======  =======  ============  =====================================
+
+16.6 Wiring and goals
+---------------------
+
+Only the 23 nets that the patch changes are routed: 10 new nets, the tie
+nets of g07 and g39, and 11 tapped nets, each checked by the stage to carry
+no wire above M5. The stock incremental router moves neighbours and clock
+trunks, so ``flow/held_route.tcl`` routes in a scratch session read from
+the patched DEF, in which every other net becomes special wiring with its
+shapes. Global routing is checked for overflow first, and detailed routing
+on M2 to M5 must end without a violation. The routed nets alone are
+spliced back into the patched DEF, and a check compares every other net's
+entry byte for byte and holds the routed ones to M1 to M5 and V1 to V4.
+
+The goals were derived before the stage first ran. Nets rerouted count the
+patch's nets and the nets of release 1.3 whose wires cross the used cells'
+pins (``make wzr-crossings``): none on M1 or V1 and 17 on M2.
+
+.. table:: ECO goals of release 1.4
+
+   ==================  =============================================  =====
+   Figure              Derivation                                     Goal
+   ==================  =============================================  =====
+   Cells added         metal-only, fill included                      0
+   Cells removed                                                      0
+   Cells resized                                                      0
+   Cells moved                                                        0
+   Nets rerouted       23 patch nets and 17 crossing nets, 40, with   50
+                       a quarter more as margin
+   ==================  =============================================  =====
+
+The frozen check holds base layers, pins, pin order, outline and clock tree
+against release 1.3's final DEF, and the wires, vias and fill of M6 to M9
+and V5 to V8, with no exception.
+
+16.7 Timing of the new paths
+----------------------------
+
+The stage stops on any setup or hold miss after routing, since no buffer
+can be added. ``scripts/new_paths.tcl`` lists the setup and hold slack
+through every pin of the used cells at SS and FF in each mode. The lowest
+figures of the functional mode are below. The long wire to parse enters
+paths with over 500 ps of setup slack at SS.
+
+.. table:: Worst slack through the used cells in the functional mode, ps
+
+   ===========================  ========  =======  ========  =======
+   Path through                 SS setup  SS hold  FF setup  FF hold
+   ===========================  ========  =======  ========  =======
+   ``WZ_REJECT`` to parse       +280.9    +193.4   +584.1    +89.2
+   (``spare_g39_ao21``)
+   Write multiplexer and reset  +594.0    +87.9    +805.8    +39.5
+   (``spare_g07_flop0`` D)
+   Read-back                    +432.5    +116.0   +711.9    +57.9
+   (``spare_g07_nand1``)
+   Scan hop into the register   +924.7    +48.4    +975.3    +18.2
+   ===========================  ========  =======  ========  =======
+
+16.8 Masks
+----------
+
+``scripts/mask_list.py`` compares the GDS of releases 1.3 and 1.4 layer by
+layer with a tiled XOR and names each layer from the kit's layer properties
+(``views/release-1.4/mask_list.txt``). Eight layers differ, all in the
+allowed set: M2, M3, M4 and M5 and V1, V2, V3 and V4. M1 gains four shapes
+that lie inside existing ones, so its mask is unchanged. Every cell layer,
+M6 to M9 and V5 to V8 are equal shape for shape.
