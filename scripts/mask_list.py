@@ -199,8 +199,10 @@ def main():
 
     lines = []
 
-    def say(line=""):
-        print(line, flush=True)
+    # The run time is printed but kept out of the report, so that a rebuild
+    # writes the same file.
+    def say(line="", timing=""):
+        print(line + timing, flush=True)
         lines.append(line)
 
     def finish(status):
@@ -269,9 +271,9 @@ def main():
     seconds = time.time() - start
     if outside:
         say(f"FAIL  mask_list: {len(outside)} layers outside the allowed set differ "
-            f"({', '.join(names[number] for number in outside)}), {seconds:.0f} s")
+            f"({', '.join(names[number] for number in outside)})", f", {seconds:.0f} s")
         finish(1)
-    say(f"pass  mask_list: {len(differ)} layers differ, {len(masks)} masks, all in the allowed set, {seconds:.0f} s")
+    say(f"pass  mask_list: {len(differ)} layers differ, {len(masks)} masks, all in the allowed set", f", {seconds:.0f} s")
     finish(0)
 
 
