@@ -17,3 +17,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 016,2026-12-24,d4c60e0,release 1.2: make signoff (three releases) and --release on a clean clone (PASS),0.044,0.000,0.010,0,0,19223,43558
 017,2026-12-25,0f75715,spare-cell ECO on release 1.2: 43 groups routed without violations (flow figures),0.044,0.000,0.012,0,0,19303,44160
 018,2026-12-25,c678760,release 1.3: make signoff (four releases) and --release on a clean clone (PASS),0.044,0.000,0.010,0,0,19303,44160
+019,2026-12-25,ef16150,metal-only ECO on release 1.3: 23 nets routed on M2 to M5 with every other wire held (flow figures),0.044,0.000,0.012,0,0,19303,44160
+020,2026-12-25,d911350,release 1.4: make signoff (five releases) and --release on a clean clone (PASS),0.044,0.000,0.010,0,0,19303,44160

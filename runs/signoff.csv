@@ -63,3 +63,19 @@ cfu_spare,setup_slack_ns,0.043954
 cfu_spare,synth_cells,38721
 cfu_spare,timed_endpoints,35862
 cfu_spare,wire_length_um,467372
+cfu_wzr,bench_cycles_per_command,7.5397
+cfu_wzr,bench_idle_issue_cycles,8
+cfu_wzr,bench_reissue_gap_cycles,8
+cfu_wzr,cell_area_um2,6662.8
+cfu_wzr,core_area_um2,35777.6
+cfu_wzr,die_area_um2,36279.7
+cfu_wzr,excepted_endpoints,336
+cfu_wzr,exceptions,14
+cfu_wzr,hold_slack_ns,0.010333
+cfu_wzr,max_delays_ns,11.07
+cfu_wzr,period_ns,1.07
+cfu_wzr,power_mw,55.907
+cfu_wzr,setup_slack_ns,0.04426
+cfu_wzr,synth_cells,38730
+cfu_wzr,timed_endpoints,35866
+cfu_wzr,wire_length_um,467701
