@@ -1124,6 +1124,9 @@ For release 1.3 (Run 018) they read as release 1.2's, except that the
 DRC deck's stock markers number 31,315, the hand-off netlist also holds the
 559 spare cells, whose outputs are open, and their 43 tie cells, and the
 spare flops are in no scan chain (section 11).
+For release 1.4 (Run 020) they read as release 1.3's. Its hand-off
+netlist holds the ten used spare cells as ordinary cells and 549 idle ones,
+and one spare flop is in chain 3 (section 7).
 
 11 Spare cells
 ==============

@@ -9,7 +9,7 @@ CFU release notes
 The command fetch unit is the NVMe submission-queue front end of one PCIe
 port of an enterprise SSD controller, built as one flat ASAP7 block with
 nine ``fakeram_256x128`` macros (CFU specification, section 1). It has been
-handed over in the four releases below. Each was signed off on a clean
+handed over in the five releases below. Each was signed off on a clean
 clone in a release run of its own, which the run records keep.
 
 .. table:: Releases
@@ -17,6 +17,8 @@ clone in a release run of its own, which the run records keep.
    =======  ==================  ==========  =========================================  ==========================  =======
    Release  Commit              Core clock  Content                                    Sign-off configuration      Run
    =======  ==================  ==========  =========================================  ==========================  =======
+   1.4      ``825b133``         1.070 ns    ``CTRL.WZ_REJECT``, metal-only ECO on      ``signoff/cfu_wzr.toml``    Run 020
+                                            release 1.3's spare cells
    1.3      ``c678760``         1.070 ns    Release 1.2's layout with 43 spare groups  ``signoff/cfu_spare.toml``  Run 018
    1.2      ``d4c60e0``         1.070 ns    Release 1.1 in a new layout, 933 MHz       ``signoff/cfu_g933.toml``   Run 016
    1.1      ``1fd650d``         1.25 ns     Namespace write protection, ECO ``nswp``   ``signoff/cfu_nswp.toml``   Run 012
@@ -28,13 +30,107 @@ The RTL is frozen at commit ``7d4a025``. After it, an RTL change needs a
 reason from a report, a review or a failing test, and is entered in the
 RTL freeze record beside the run records. Release 1.1's change is a patch
 applied to a copy of the RTL (``eco/nswp/``). Release 1.2 changes no RTL
-and builds release 1.1's patched copy, and release 1.3 adds its spare
-cells in the layout alone.
+and builds release 1.1's patched copy, release 1.3 adds its spare
+cells in the layout alone, and release 1.4's change is a second patch on
+release 1.1's patched copy (``eco/wzr/``), made in the layout from spare
+cells in the metal layers alone.
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Change
+----------
+
+Release 1.4 is commit ``825b133``. It adds ``CTRL`` bit 1, ``WZ_REJECT``,
+with which the unit refuses Write Zeroes (08h) with status 01h, Invalid
+Command Opcode, for firmware that does not advertise the command in
+Identify Controller. With the bit clear the unit behaves as release 1.3.
+The bit is sampled at each command's context write and may change at any
+time. The function is given in CFU specification, section 16, and in the
+interface document, sections 4.1 and 5.
+
+The change is a metal-only ECO on release 1.3's final database in
+``build/wzr``, which starts only once release 1.3's rebuild matches its
+released checksums. The patch table ``eco/wzr/patch.txt`` joins ten spare
+cells of groups g07 and g39 (the register ``spare_g07_flop0``, its write
+multiplexer, reset and read-back, a buffer, and the opcode term) to eight
+nets of release 1.3, each checked against the RTL term it must carry. The
+23 nets that the patch changes are routed on M2 to M5 with every other wire
+held, and the register joins scan chain 3 between two neighbours on its
+clock leaf. The cell layers and M6 to M9 with V5 to V8 are release 1.3's
+shape for shape. Release 1.4 is signed off with ``signoff/cfu_wzr.toml``.
+Its hand-off views are in ``views/release-1.4/`` (abstract, Liberty at SS
+and FF and one SDC per mode), with four further files:
+
+- The used list (``spare_used.txt``, written by the patch step), which the
+  scan rule check, the equivalence step and the spare map read.
+- The spare map (``spare_map.txt``), with the used cells and every pin's
+  net.
+- The mask list (``mask_list.txt``, written by ``scripts/mask_list.py``),
+  which compares the GDS of releases 1.3 and 1.4 layer by layer and names
+  the eight masks to order: M2, M3, M4, M5, V1, V2, V3 and V4.
+- The checksums of the final DEF, GDS, netlist, both SPEFs and both SDCs,
+  which ``make wzr-check-release`` compares with a rebuild.
+
+1.2 Sign-off
+------------
+
+Release 1.4 is signed off (Run 020: release 1.4, in the run records). On a
+clean clone of ``ef16150``, ``make signoff`` rebuilt all five releases
+in 95 minutes and gave SIGNOFF PASS for each: ``cfu`` with 29 checks
+passed, ``cfu_nswp``, ``cfu_g933``, ``cfu_spare`` and ``cfu_wzr`` with 30
+each. The compare of release 1.4's mask list failed on the run time in its
+last line, which the script now keeps out of the report (``d911350``).
+``make signoff`` again on the same clone, moved to ``d911350``, passed every
+sign-off and every own script on all five layouts, and the rebuilt final DEF,
+GDS, netlist, SPEFs and SDCs of releases 1.2, 1.3 and 1.4 equal their
+committed checksums. ``signoff run signoff/cfu_wzr.toml --release`` on the
+same clone, moved to ``825b133``, whose changes are documents and the record
+of the figures, then gives SIGNOFF PASS with 31 checks passed and nothing
+open (16 minutes).
+
+1.3 Closed in this release
+--------------------------
+
+- ``CTRL.WZ_REJECT`` in the RTL (``eco/wzr/rtl.patch``) and in the
+  testbench (``eco/wzr/tb.patch``): the reference model takes the bit with
+  its sampling window, and the ``wz_reject`` test covers the reset value,
+  write and read back, exact statuses with the bit set (01h for a Write
+  Zeroes to a write-protected namespace, never 20h or 21h), a flow of 600
+  commands with eight changes, a stalled sub-request port and a Write
+  Zeroes held in parse by a full tag pool. Coverage is 99.7% of lines and
+  98.2% of branches, and 29 of 30 mutants are caught.
+- The spare checks read the used list: a used flop must be chained, only
+  idle spares and their ties are dropped before equivalence, and the map
+  reports used cells with their nets. Two new bad inputs (a used flop out
+  of its chain, an idle spare on a live net) fail as they must.
+- Held routing (``flow/held_route.tcl``): the changed nets are routed in a
+  scratch session in which every other net is special wiring, and are
+  spliced back and checked net by net. 23 nets were rerouted against a goal
+  of 50.
+- Sign-off's reference netlist is composed by unit, as release 1.1's, since
+  the flat patched build left 12 macro inputs undecided.
+- No hold buffer could be added, and none was needed: the new scan hops
+  keep 18.2 and 13.6 ps of FF shift hold in the flow's timing.
+- CI adds the bench, coverage and mutants of release 1.4's patched copy
+  and the lock check of ``signoff/cfu_wzr.toml``.
+
+1.4 Open
+--------
+
+- The bench allows twelve runs, so ``+test=wz_reject +seed=2`` takes the
+  second random seed's place.
+- The random test's watchdog ends seeds 15 and 67 of 1 to 80 at 1.07 ns,
+  with release 1.3's bench too.
+- In shift mode the project's own timer leaves paths that start behind a
+  clock gate untimed; sign-off's shift timing covers them.
+- The open items of release 1.3 stand, apart from the spare flop that
+  release 1.4 now chains.
+
+2 Release 1.3
+=============
+
+2.1 Change
 ----------
 
 Release 1.3 is commit ``c678760``. It is release 1.2's routed
@@ -61,7 +157,7 @@ mode), with two further files:
 - The checksums of the final DEF, GDS, netlist, both SPEFs and both SDCs,
   which ``make spare-check-release`` compares with a rebuild.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Release 1.3 is signed off (Run 018: release 1.3, in the run records). On a
@@ -74,7 +170,7 @@ checksums. ``signoff run signoff/cfu_spare.toml --release`` on the same
 clone, moved to ``c678760``, whose changes are documents and the record of the
 figures, then gives SIGNOFF PASS with 31 checks passed and nothing open (16 minutes).
 
-1.3 Closed in this release
+2.3 Closed in this release
 --------------------------
 
 - The spare plan. Release 1.2's core is divided into 20 um tiles, and every
@@ -104,7 +200,7 @@ figures, then gives SIGNOFF PASS with 31 checks passed and nothing open (16 minu
   ``make spare-map``.
 - CI adds the lock check of ``signoff/cfu_spare.toml``.
 
-1.4 Open
+2.4 Open
 --------
 
 - Seven of the 43 groups, in the northeast, join leaves 30 to 75 um away,
@@ -116,10 +212,10 @@ figures, then gives SIGNOFF PASS with 31 checks passed and nothing open (16 minu
 - The bench's banner, the SRAM estimates and the other open items of
   release 1.2 stand.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.2 is commit ``d4c60e0``. It is the 933 MHz speed grade of release
@@ -154,7 +250,7 @@ check the microarchitecture, and release 1.2 gives 7.5397 at 1.07 ns
 per command, about 106 million commands per second, as release 1.1 does
 (CFU specification, section 14.3).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 1.2 is signed off (Run 016: release 1.2, in the run records). On a
@@ -180,7 +276,7 @@ own script passed on all three layouts.
 with 31 passed and nothing open. The committed SDCs and checksums of
 release 1.2 (``79bd3dc``) were then checked against the same build.
 
-2.3 Closed in this release
+3.3 Closed in this release
 --------------------------
 
 - The library set, the cell LEF list and the constraint files are flow and
@@ -208,7 +304,7 @@ release 1.2 (``79bd3dc``) were then checked against the same build.
 - CI adds the grade's lock check, its flow through placement, its floorplan
   check and its early sign-off check.
 
-2.4 Open
+3.4 Open
 --------
 
 The bench's banner prints ``core period 1.250 ns`` in the grade's runs,
@@ -220,10 +316,10 @@ it held the time it was written. Its content was held by the final DEF's
 checksum and sign-off's checks of the GDS against the database, and the
 checksum was added in release 1.3 (section 1.3).
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.1 is commit ``1fd650d``. It adds write protection of namespaces.
@@ -238,7 +334,7 @@ The change went into release 1.0's routed layout as ECO ``nswp``. Release
 are patches under ``eco/nswp/`` that make applies to a copy, and the ECO is
 a scripted stage (``flow/nswp_eco.tcl``) on release 1.0's final database.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.1 is signed off (Run 012: release 1.1, in the run records). On a
@@ -249,7 +345,7 @@ release 1.1 (SIGNOFF PASS, 30 passed, ``signoff/cfu_nswp.toml``), and every
 own script passed on both layouts. ``signoff run signoff/cfu_nswp.toml
 --release`` then gives SIGNOFF PASS with nothing open.
 
-3.3 ECO size
+4.3 ECO size
 ------------
 
 The size of the ECO, from sign-off's ``frozen`` check against release
@@ -267,7 +363,7 @@ The size of the ECO, from sign-off's ``frozen`` check against release
    Nets rerouted     at most 100  31
    ================  ===========  ======================================
 
-3.4 Closed in this release
+4.4 Closed in this release
 --------------------------
 
 - The patch was found by comparing the patched and released synthesized
@@ -292,17 +388,17 @@ The size of the ECO, from sign-off's ``frozen`` check against release
   abstract's pins equal release 1.0's, and all reserved M6 and M7 tracks
   are free.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Content
+5.1 Content
 -----------
 
 Release 1.0 is commit ``994a302``, the block at 800 MHz with all three
 manufacturability rules in force. Its RTL is the frozen RTL of commit
 ``7d4a025``.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.0 is signed off (Run 010: release 1.0, in the run records). On a
@@ -312,7 +408,7 @@ FF, and every own script passes on the same layout. ``signoff run
 signoff/cfu.toml --release`` then gives SIGNOFF PASS with nothing open
 (30 passed). The layout equals that of Run 009 byte for byte.
 
-4.3 Closed in this release
+5.3 Closed in this release
 --------------------------
 
 - The outline is frozen at 233.28 x 155.52 um in the floorplan and held by

@@ -2326,3 +2326,56 @@ layer with a tiled XOR and names each layer from the kit's layer properties
 allowed set: M2, M3, M4 and M5 and V1, V2, V3 and V4. M1 gains four shapes
 that lie inside existing ones, so its mask is unchanged. Every cell layer,
 M6 to M9 and V5 to V8 are equal shape for shape.
+
+16.9 Results
+------------
+
+Run 020 is the release run: ``make signoff`` on a clean clone, which
+rebuilt all five releases and signed them off. Release 1.4 gives SIGNOFF
+PASS with 30 checks passed, and its rebuilt final DEF, GDS, netlist, SPEFs
+and SDCs equal the committed checksums. Its figures are below, beside
+release 1.3's from Run 018.
+
+.. table:: Release 1.4 against release 1.3, Run 020 and Run 018
+
+   ==============================  ====================  ==================  ===================
+   Figure                          Release 1.3           Release 1.4         Source
+   ==============================  ====================  ==================  ===================
+   Setup, func, SS, TT, FF         +44.0, +150.2,        +44.3, +151.0,      sign-off
+                                   +208.9 ps             +208.4 ps
+   Hold, func, SS, TT, FF          +29.6, +19.0,         +29.5, +19.2,       sign-off
+                                   +10.3 ps              +10.3 ps
+   Setup and hold, shift, SS, FF   +5.32 ns, +10.3 ps    +5.31 ns, +10.3 ps  sign-off
+   Output setup, SS, TT, FF        +165.9, +239.2,       +165.5, +238.4,     sign-off
+                                   +280.4 ps             +280.9 ps
+   Output hold, SS, TT, FF         +71.6, +50.5,         +71.3, +49.6,       sign-off
+                                   +35.8 ps              +36.3 ps
+   Mean arrival, SS, TT, FF        263.8, 197.0,         263.8, 197.0,       sign-off
+                                   159.3 ps              159.3 ps
+   Port registers from the mean    11.8 ps               11.8 ps             sign-off
+   Insertion, latest, SS and FF    302.1, 184.8 ps       302.1, 184.8 ps     clock report
+   Skew, macros included, SS, FF   30.4, 22.4 ps         30.4, 22.4 ps       clock report
+   Clock slew, TT, worst           46.9 ps               46.9 ps             sign-off
+   Cells added, removed, resized,  602, 0, 0, 0          0, 0, 0, 0          sign-off ``frozen``
+   moved                           (goals 612, 0, 0, 0)  (goals 0, 0, 0, 0)
+   Nets rerouted                   174 (goal 710)        23 (goal 50)        sign-off ``frozen``
+   Masks changed                   all                   M2 to M5, V1 to V4  mask list
+   Placed cells, SLVT share        44,160, 3.02%         44,160, 3.02%       Vt count
+   Utilization, start and final    52.21%, 53.95%        52.21%, 53.95%      utilization
+   Hold buffers                    2,462                 2,462               hold-buffer count
+   Trunk wire on M6 and M7         98.22%                98.22%              rule report
+   Leakage, TT and SS, cells       0.0645, 0.593 mW      0.0645, 0.593 mW    leakage script
+   Power, TT, workload             55.91 mW              55.91 mW            sign-off
+   Static drop, VDD and VSS        1.444%, 1.407%        1.444%, 1.407%      sign-off
+   ==============================  ====================  ==================  ===================
+
+The patch moves the register paths by less than a picosecond, since it
+adds no cell and changes no clock net. The 23 rerouted nets are the
+patch's own, and no neighbour moved. The clock tree, the trunks and the
+reserved tracks are release 1.3's, so insertion, skew and clock slew do not
+change. Sign-off's ``equiv`` against the composed reference netlist and
+``rtl`` against the patched RTL pass, and the project's own check finds the
+final netlist, without its idle spare and tie cells, equal to the patched
+RTL. The scan shift simulation passes through all eight chains with chain
+3 at 1,147 flops, and the reset simulation leaves no control output
+unknown.

@@ -46,3 +46,16 @@ Release 1.3 changes no RTL. Its spare cells exist in the layout alone, and
 the final netlist without them equals release 1.1's patched RTL, which
 sign-off's ``equiv`` and ``rtl`` also pass with the spare flops in the
 netlist (Run 018).
+
+Release 1.4
+===========
+
+Release 1.4 changes the RTL by a patch on release 1.1's patched copy
+(``eco/wzr/rtl.patch``): the ``CTRL.WZ_REJECT`` register and its read-back
+in ``cfu_regs``, a port of ``cfu_parse`` and one term of its
+``opcode_bad``. The reason is a change of function, the refusal of Write
+Zeroes that firmware needs when it stops advertising the command (CFU
+specification, section 16). The frozen RTL and the locked bench stay as
+they are, the bench change is ``eco/wzr/tb.patch``, and the patched copy
+passes its bench, coverage and mutants in CI and in sign-off (Run 019,
+Run 020).
