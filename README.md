@@ -101,7 +101,7 @@ on its placed DEF, release 1.0's flow from synthesis through placement
 (`make synth place`), the floorplan and scan check, the bad inputs that
 each of the flow's checks must catch, the equivalence check of the placed
 netlist against the RTL, and `signoff run --early` on the placed DEF. It
-took 947 s on a clean clone of commit `d911350`, beside the last sign-off of run 020 and its `--release` run, and passed all 15 steps.
+took 924 s alone on a clean clone of commit `c7ad47c` and passed all 15 steps (947 s on commit `d911350`, beside the last sign-off of run 020).
 
 Other targets:
 
