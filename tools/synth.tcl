@@ -73,7 +73,9 @@ set ::cfu_scan_free 1
 read_sdc -read_dir /opt/signoff [mode_constraints func]
 puts "synthesis: constraints [mode_constraints func], core_clk period [get_property [get_clocks core_clk] period] ps"
 
-synthesize -stages $out_dir/stages
+# A build's settings may ask for more effort, where the clock is tight.
+set effort [setting synthesis_effort {}]
+synthesize -stages $out_dir/stages {*}[expr {$effort ne "" ? [list -effort $effort] : {}}]
 report_results > $out_dir/results.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
