@@ -49,7 +49,7 @@ define stamp
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(DESIGN) $(RTL) tools/synth.tcl tools/tools.mk $(SDC),$(TRACKER_DEPTH) $(SETTINGS))
+	$(call stamp,$(DESIGN) $(RTL) tools/synth.tcl tools/tools.mk $(SDC) $(FLOW_SETTINGS),$(TRACKER_DEPTH) $(SETTINGS))
 $(STAMPS)/1_setup.sha: $(FLOW_NETLIST) FORCE
 	$(call stamp,$(FLOW_NETLIST) flow/setup.tcl $(FLOW_COMMON),$(SETTINGS))
 $(STAMPS)/2_floorplan.sha: $(FLOW_RESULTS)/1_setup.odb FORCE
@@ -139,6 +139,7 @@ include flow/nswp.mk
 include flow/g933.mk
 include flow/spare.mk
 include flow/wzr.mk
+include flow/g1066.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off of all five releases

@@ -60,6 +60,19 @@ puts "cts: $buffered ports given a buffer"
 # Trees
 # -----------------------------------------------------------------------------
 
+# A build's settings may give chosen clock gates one copy for each group of
+# registers, and bar cells from the tree builder's sizing of the gates.
+set split_gates [setting clock_gate_split {}]
+if {[llength $split_gates]} {
+    source flow/gate_split.tcl
+    foreach {name limit} $split_gates { split_clock_gate $name $limit }
+    apply_padding
+    detailed_placement
+}
+
+set barred_gates [setting clock_gate_dont_use {}]
+if {[llength $barred_gates]} { set_dont_use $barred_gates }
+
 apply_padding
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[layout_options clock_tree]

@@ -4,8 +4,9 @@
 
 # Reads GAP_DEF and GAP_SPEF, times mode GAP_MODE at the slow and fast
 # corners and writes one JSON line per failing endpoint to GAP_OUT, then one
-# line per corner and check with the count of endpoints timed. The file is
-# written whole at the end or not at all.
+# line per corner and check with the count of endpoints timed, and in func a
+# line for each port of GAP_PORTS. The file is written whole at the end or
+# not at all.
 source flow/libraries.tcl
 set_thread_count 4
 
@@ -140,6 +141,51 @@ foreach corner {ss ff} {
         lappend lines [json record checked mode $mode corner $corner check $check \
             endpoints [dict size $worst] failing $failing worst_ps [format %.2f $least] period_ps [format %.1f $period]]
         puts [format "gap_paths: %-5s %-2s %-5s %6d endpoints %6d failing, worst %.1f ps" $mode $corner $check [dict size $worst] $failing $least]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Watched ports
+# -----------------------------------------------------------------------------
+
+# Each port named in GAP_PORTS, passing or not: its worst path at SS setup and
+# FF hold, with the time from the port to the endpoint and the time that the
+# check leaves for it, both read from the timer's own path report.
+package require json
+
+proc port_arrival {check port} {
+    foreach point [dict get $check source_path] {
+        if {[dict get $point pin] eq $port} { return [dict get $point arrival] }
+    }
+    stop "the path from $port does not pass the port"
+}
+
+if {$mode eq "func" && [info exists ::env(GAP_PORTS)]} {
+    foreach port $::env(GAP_PORTS) {
+        if {![llength [get_ports -quiet $port]]} { stop "no port $port" }
+        foreach {corner check side} {ss setup max ff hold min} {
+            # The body runs in the helper's own scope, so it gets its values here.
+            with_output_to_variable text [list report_checks -from [get_ports $port] -path_delay $side -corner $corner \
+                                              -format json -digits 4]
+
+            # The timer's warnings may come ahead of the report.
+            set text [string range $text [string first "\{" $text] end]
+            if {[catch { set checks [dict get [::json::json2dict $text] checks] }] || ![llength $checks]} {
+                stop "no $check path from $port at $corner"
+            }
+            set worst [lindex $checks 0]
+            set start [port_arrival $worst $port]
+            set end   [lindex [find_timing_paths -from [get_ports $port] -path_delay $side -corner $corner] 0]
+            lassign [depth $end [get_property $end startpoint]] logic buffers inverters
+            set last [lindex [dict get $worst source_path] end]
+            lappend lines [json record port mode $mode corner $corner check $check port $port \
+                endpoint [dict get $last pin] slack_ps [format %.2f [expr {[dict get $worst slack] * 1e12}]] \
+                path_ps [format %.2f [expr {([dict get $worst data_arrival_time] - $start) * 1e12}]] \
+                allowed_ps [format %.2f [expr {([dict get $worst required_time] - $start) * 1e12}]] \
+                depth $logic unit [unit [$end pin]]]
+            puts [format "gap_paths: %-14s %-2s %-5s slack %7.1f ps to %s" $port $corner $check \
+                      [expr {[dict get $worst slack] * 1e12}] [dict get $last pin]]
+        }
     }
 }
 

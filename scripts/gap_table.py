@@ -16,6 +16,8 @@ classes = ("reg2reg", "in2reg", "reg2out", "in2out", "bounded")
 path_fields = {"endpoint": str, "startpoint": str, "slack_ps": float, "class": str,
                "depth": int, "buffers": int, "inverters": int, "unit": str}
 checked_fields = {"endpoints": int, "failing": int, "worst_ps": float, "period_ps": float}
+port_fields = {"port": str, "endpoint": str, "slack_ps": float, "path_ps": float, "allowed_ps": float,
+               "depth": int, "unit": str}
 
 
 def stop(message):
@@ -36,7 +38,7 @@ def field(record, name, kind, where):
 # Rows
 # -----------------------------------------------------------------------------
 
-def load(path, paths, summaries):
+def load(path, paths, summaries, ports):
     try:
         handle = open(path)
     except OSError as error:
@@ -66,6 +68,11 @@ def load(path, paths, summaries):
                 summaries[key] = {name: field(record, name, kind, where) for name, kind in checked_fields.items()}
                 if summaries[key]["endpoints"] <= 0:
                     stop(f"{where}: no endpoints timed")
+            elif record.get("record") == "port":
+                row = {name: field(record, name, kind, where) for name, kind in port_fields.items()}
+                if (row["port"], key) in ports:
+                    stop(f"{where}: port {row['port']} at {key} is listed twice")
+                ports[(row["port"], key)] = row
             else:
                 stop(f"{where}: unknown record {record.get('record')!r}")
 
@@ -77,8 +84,15 @@ table_path = words[1]
 
 paths = {}
 summaries = {}
+ports = {}
 for path in words[2:]:
-    load(path, paths, summaries)
+    load(path, paths, summaries, ports)
+
+# A watched port has both of its checks
+for name in {port for port, key in ports}:
+    for key in (("func", "ss", "setup"), ("func", "ff", "hold")):
+        if (name, key) not in ports:
+            stop(f"port {name} has no {' '.join(key)} record")
 
 # Every corner and check of both modes, and exactly the rows each run counted
 for key in [(mode, corner, check) for mode in modes for corner in corners for check in checks]:
@@ -147,6 +161,29 @@ for mode in modes:
             lines += simple_table(["Unit", "Class", "Failing", "Worst (ps)", "TNS (ps)", "Depth max", "Depth median"],
                                   table)
 
+# Watched ports, passing or not
+if ports:
+    lines += title("Watched ports, func", "-")
+    table = []
+    for (name, key), row in sorted(ports.items(), key=lambda item: (item[0][0], corners.index(item[0][1][1]))):
+        table.append([literal(name), f"{key[1].upper()} {key[2]}", literal(row["endpoint"]), f"{row['path_ps']:.1f}",
+                      f"{row['allowed_ps']:.1f}", f"{row['slack_ps']:.1f}", str(row["depth"])])
+    lines += simple_table(["Port", "Check", "Endpoint", "Path (ps)", "Allowed (ps)", "Slack (ps)", "Depth"], table)
+
+# Worst port and bounded endpoints of func at SS setup, apart from the
+# register paths
+for heading, kinds in (("Worst port paths, func SS setup", ("in2reg", "reg2out", "in2out")),
+                       ("Worst bounded paths, func SS setup", ("bounded",))):
+    rows = sorted((row for row in paths.get(("func", "ss", "setup"), {}).values() if row["class"] in kinds),
+                  key=lambda row: row["slack_ps"])[:20]
+    lines += title(heading, "-")
+    if rows:
+        lines += simple_table(["Slack (ps)", "Depth", "Startpoint", "Endpoint"],
+                              [[f"{row['slack_ps']:.1f}", str(row["depth"]), literal(row["startpoint"]),
+                                literal(row["endpoint"])] for row in rows])
+    else:
+        lines += ["No such path fails.", ""]
+
 # Worst register-to-register endpoints of func at SS setup
 worst = sorted((row for row in paths.get(("func", "ss", "setup"), {}).values() if row["class"] == "reg2reg"),
                key=lambda row: row["slack_ps"])[:20]
@@ -163,6 +200,9 @@ with open(table_path, "w") as handle:
 
 for row in worst:
     print(f"{row['slack_ps']:8.1f} ps  depth {row['depth']:3d}  {row['startpoint']}  ->  {row['endpoint']}")
+for (name, key), row in sorted(ports.items()):
+    print(f"gap_table: port {name:14s} {key[1]} {key[2]:5s} path {row['path_ps']:7.1f} ps, allowed {row['allowed_ps']:7.1f}, "
+          f"slack {row['slack_ps']:7.1f}, depth {row['depth']}")
 for item in summary:
     print("gap_table: {:5s} {:2s} {:5s} {:>6s} endpoints {:>5s} failing  WNS {:>8s}  TNS {:>9s} ps".format(
         *item[:3], *item[4:]))
