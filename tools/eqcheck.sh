@@ -69,6 +69,12 @@ cp -r "$flow_dir/synth/stages" "$work/in/stages"
 
 liberty=$(printf "'%s', " $libs $kit/fakeram_256x128.lib | sed 's/, $//')
 sed "s#LIBERTY#$liberty#" tools/eqcheck.yaml > "$work/job.yaml"
+
+# A layout whose clock gates were copied by register group (the 1066 MHz
+# grade) pairs its registers with the copies of their gate.
+if [ -n "${EQUIVALENCE_GATE_COPIES:-}" ]; then
+    echo "cloned_gates: allow" >> "$work/job.yaml"
+fi
 cd "$work"
 eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$?
 tail -5 run.log
