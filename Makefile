@@ -142,20 +142,21 @@ include flow/wzr.mk
 include flow/g1066.mk
 
 # -----------------------------------------------------------------------------
-# Sign-off of all five releases
+# Sign-off of all six releases
 # -----------------------------------------------------------------------------
 
-# All five releases from synthesis on, in a clean checkout. The shared
+# All six releases from synthesis on, in a clean checkout. The shared
 # sources are made first. Release 1.0 and the ECO of release 1.1 on it are
-# built beside the grade's layout, the spare-cell ECO follows the grade, and
-# the metal-only ECO of release 1.4 follows release 1.3. The five sign-offs
-# then run three at a time, each with SIGNOFF_JOBS jobs.
+# built beside the 933 MHz grade's layout, the spare-cell ECO follows that
+# grade beside the 1066 MHz grade's layout, and the metal-only ECO of
+# release 1.4 follows release 1.3. The six sign-offs then run three at a
+# time, each with SIGNOFF_JOBS jobs.
 signoff:
-	$(MAKE) --no-print-directory nswp-source wzr-source $(FLOW_RESULTS)/2_floorplan.odb
+	$(MAKE) --no-print-directory nswp-source wzr-source g1066-source $(FLOW_RESULTS)/2_floorplan.odb
 	$(MAKE) --no-print-directory -j 2 -O release-layouts g933-gds
-	$(MAKE) --no-print-directory spare-gds
+	$(MAKE) --no-print-directory -j 2 -O spare-gds g1066-spare-gds
 	$(MAKE) --no-print-directory wzr-gds wzr-reference
-	$(MAKE) --no-print-directory -k -j 3 -O release-signoff nswp-signoff g933-signoff spare-signoff wzr-signoff
+	$(MAKE) --no-print-directory -k -j 3 -O release-signoff nswp-signoff g933-signoff spare-signoff wzr-signoff g1066-signoff
 
 .PHONY: release-layouts release-signoff
 release-layouts: $(FINAL_GDS) $(NSWP_RESULTS)/final.gds nswp-synth

@@ -140,10 +140,12 @@ $(G1066_SPARE_RESULTS)/final.gds: $(G1066_SPARE_STAMPS)/gds.sha
 G1066_VIEWS := VIEW_DIR=$(G1066_SPARE)/views VIEW_DEF=$(G1066_SPARE_RESULTS)/final.def VIEW_GDS=$(G1066_SPARE_RESULTS)/final.gds \
                VIEW_COMMITTED=views/release-1.5 BACKEND_REPORTS=$(G1066_SPARE_REPORTS)
 
-.PHONY: g1066-views g1066-copy-views
+.PHONY: g1066-views g1066-copy-views g1066-test-views
 
 g1066-views: g1066-spare-gds
 	$(G1066_MAKE) views $(G1066_VIEWS)
+g1066-test-views: g1066-spare-gds
+	$(G1066_MAKE) test-views $(G1066_VIEWS)
 g1066-copy-views: g1066-spare-gds
 	$(G1066_MAKE) copy-views $(G1066_VIEWS)
 
@@ -188,12 +190,11 @@ g1066-check-map:
 	cmp -s $(G1066_SPARE)/spare_map.txt views/release-1.5/spare_map.txt || \
 	    { echo "g1066-map: views/release-1.5/spare_map.txt differs from the rebuilt map"; exit 1; }
 
-# The final netlist without its idle spare and tie cells against the grade's
-# RTL, scan held off
+# The final netlist without its spare and tie cells, all idle, against the
+# grade's RTL, scan held off, with fetch's gate copies paired
 g1066-check-equivalence:
-	python3 scripts/spare_unused.py $(G1066_SPARE_RESULTS)/final.def > $(G1066_SPARE)/equivalence_drop.txt
-	DESIGN=$(G1066_DESIGN) FLOW_RESULTS=$(G1066_SPARE_RESULTS) THREADS=$(THREADS) \
-	    EQUIVALENCE_DROP="$$(cat $(G1066_SPARE)/equivalence_drop.txt)" $(EQUIVALENCE) $(G1066_DIR)/flow final
+	DESIGN=$(G1066_DESIGN) FLOW_RESULTS=$(G1066_SPARE_RESULTS) THREADS=$(THREADS) EQUIVALENCE_DROP='spare_* tie_spare_*' \
+	    EQUIVALENCE_GATE_COPIES=1 $(EQUIVALENCE) $(G1066_DIR)/flow final
 
 # Scan shift through every chain, the scan rules with the spare count, and
 # the reset from unknown state

@@ -245,12 +245,28 @@ proc figures {path} {
     return $found
 }
 
+# The timer keeps times as single floats, so a period written with four
+# decimals and read again can come back one unit of the last place off
+# (937 ps becomes 937.0001). Numbers within 0.001 ps are taken as equal.
+proc same_figures {first second} {
+    if {$first eq $second} { return 1 }
+    set words  [regexp -all -inline {[^\s{}]+} $first]
+    set others [regexp -all -inline {[^\s{}]+} $second]
+    if {[llength $words] != [llength $others]} { return 0 }
+    foreach word $words other $others {
+        if {$word eq $other} continue
+        if {![string is double -strict $word] || ![string is double -strict $other]} { return 0 }
+        if {abs($word - $other) > 0.001} { return 0 }
+    }
+    return 1
+}
+
 proc differences {first second} {
     set faults {}
     foreach key [lsort [dict keys $first]] {
         if {![dict exists $second $key]} {
             lappend faults "only in the project's: $key"
-        } elseif {[dict get $first $key] ne [dict get $second $key]} {
+        } elseif {![same_figures [dict get $first $key] [dict get $second $key]]} {
             lappend faults "$key: [dict get $first $key] against [dict get $second $key]"
         }
     }
