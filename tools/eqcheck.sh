@@ -32,7 +32,8 @@ gatesyn ref --top cfu -G TRACKER_DEPTH=${TRACKER_DEPTH:-32} $lib_flags --remove-
 # instances that EQUIVALENCE_DROP names (idle spare cells and their ties,
 # which drive nothing), and with the renames of EQUIVALENCE_RENAME.
 NETLIST_STAGE=$stage laypnr -threads "${THREADS:-8}" -no_splash -exit flow/write_netlist.tcl > "$work/write.log" 2>&1
-EQUIVALENCE_DROP="${EQUIVALENCE_DROP:-}" EQUIVALENCE_RENAME="${EQUIVALENCE_RENAME:-}" python3 - "$FLOW_RESULTS/$stage.v" "$work/in/net.v" <<'PYTHON'
+EQUIVALENCE_DROP="${EQUIVALENCE_DROP:-}" EQUIVALENCE_RENAME="${EQUIVALENCE_RENAME:-}" \
+    EQUIVALENCE_GATE_COPIES="${EQUIVALENCE_GATE_COPIES:-}" python3 - "$FLOW_RESULTS/$stage.v" "$work/in/net.v" <<'PYTHON'
 import fnmatch, os, re, sys
 text = open(sys.argv[1]).read()
 patterns = os.environ["EQUIVALENCE_DROP"].split()
@@ -61,6 +62,48 @@ for pair in os.environ["EQUIVALENCE_RENAME"].split():
     if count != 1:
         sys.exit(f"eqcheck.sh: EQUIVALENCE_RENAME names {old}, which is {count} instances, not one")
     print(f"eqcheck.sh: {old} renamed {new}")
+# A clock gate that the layout copied by register group (the 1066 MHz grade)
+# is merged with its copies again: each copy's clock, enable and test enable
+# must reach the same net as the gate's through buffers alone, and its
+# registers then take the gate's output.
+if os.environ.get("EQUIVALENCE_GATE_COPIES"):
+    statements = re.split(r'(?<=;)', text)
+    cells, buffers = {}, {}
+    for index, statement in enumerate(statements):
+        match = re.match(r'\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$', statement, re.S)
+        if not match or match.group(1) in ("module", "input", "output", "wire", "inout", "assign"):
+            continue
+        pins = {pin: net.strip() for pin, net in re.findall(r'\.(\w+)\s*\(([^()]*)\)', match.group(3))}
+        cells[match.group(2).lstrip("\\")] = (index, match.group(1), pins)
+        if re.match(r'(BUFx|HB\dxp)', match.group(1)) and "A" in pins and "Y" in pins:
+            buffers[pins["Y"]] = pins["A"]
+
+    def source(net):
+        for _ in range(1000):
+            if net not in buffers:
+                return net
+            net = buffers[net]
+        sys.exit(f"eqcheck.sh: the buffers before {net} form a loop")
+
+    merged = {}
+    for name, (index, cell, pins) in cells.items():
+        copy = re.match(r'(.*)_copy\d+$', name)
+        if not copy or not cell.startswith("ICG"):
+            continue
+        if copy.group(1) not in cells:
+            sys.exit(f"eqcheck.sh: {name} is a copy of {copy.group(1)}, which the netlist lacks")
+        gate = cells[copy.group(1)][2]
+        for pin in ("CLK", "ENA", "SE"):
+            if source(pins.get(pin, "")) != source(gate.get(pin, "")):
+                sys.exit(f"eqcheck.sh: {name}/{pin} reaches {source(pins.get(pin, ''))}, "
+                         f"not {source(gate.get(pin, ''))} as {copy.group(1)}/{pin} does")
+        statements[index] = ""
+        merged[pins["GCLK"]] = gate["GCLK"]
+    if not merged:
+        sys.exit("eqcheck.sh: EQUIVALENCE_GATE_COPIES is set, but the netlist holds no copy of a clock gate")
+    net_pattern = re.compile(r'(?<=[(\s])(' + "|".join(re.escape(net) for net in merged) + r')(?=[\s)])')
+    text = net_pattern.sub(lambda m: merged[m.group(1)], "".join(statements))
+    print(f"eqcheck.sh: {len(merged)} copies of clock gates merged into their gates")
 text = re.sub(r'(module\s+cfu\s*\()([^;]*)\);', lambda m: m.group(1) + re.sub(r',\s*scan_out\b|\bscan_out\s*,', '', m.group(2)) + ');', text, count=1)
 text = re.sub(r'\boutput\s+(\[7:0\]\s*)scan_out\s*;', r'wire \1scan_out;', text)
 open(sys.argv[2], 'w').write(text)
@@ -69,12 +112,6 @@ cp -r "$flow_dir/synth/stages" "$work/in/stages"
 
 liberty=$(printf "'%s', " $libs $kit/fakeram_256x128.lib | sed 's/, $//')
 sed "s#LIBERTY#$liberty#" tools/eqcheck.yaml > "$work/job.yaml"
-
-# A layout whose clock gates were copied by register group (the 1066 MHz
-# grade) pairs its registers with the copies of their gate.
-if [ -n "${EQUIVALENCE_GATE_COPIES:-}" ]; then
-    echo "cloned_gates: allow" >> "$work/job.yaml"
-fi
 cd "$work"
 eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$?
 tail -5 run.log
