@@ -101,8 +101,9 @@ if os.environ.get("EQUIVALENCE_GATE_COPIES"):
         merged[pins["GCLK"]] = gate["GCLK"]
     if not merged:
         sys.exit("eqcheck.sh: EQUIVALENCE_GATE_COPIES is set, but the netlist holds no copy of a clock gate")
-    net_pattern = re.compile(r'(?<=[(\s])(' + "|".join(re.escape(net) for net in merged) + r')(?=[\s)])')
-    text = net_pattern.sub(lambda m: merged[m.group(1)], "".join(statements))
+    names = "|".join(re.escape(net) for net in merged)
+    text = re.sub(r'^\s*wire\s+(' + names + r')\s*;[ \t]*\n?', "", "".join(statements), flags=re.M)
+    text = re.sub(r'(?<=[(\s])(' + names + r')(?=[\s)])', lambda m: merged[m.group(1)], text)
     print(f"eqcheck.sh: {len(merged)} copies of clock gates merged into their gates")
 text = re.sub(r'(module\s+cfu\s*\()([^;]*)\);', lambda m: m.group(1) + re.sub(r',\s*scan_out\b|\bscan_out\s*,', '', m.group(2)) + ');', text, count=1)
 text = re.sub(r'\boutput\s+(\[7:0\]\s*)scan_out\s*;', r'wire \1scan_out;', text)
