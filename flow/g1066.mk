@@ -280,6 +280,20 @@ g1066-gap: wzr-finish
 	done
 	python3 scripts/gap_table.py --table $(G1066_DIR)/gap/gap_table.rst $(G1066_DIR)/gap/gap_func.jsonl $(G1066_DIR)/gap/gap_shift.jsonl
 
+# The same on the grade's own final layout
+.PHONY: g1066-ports
+
+g1066-ports: g1066-spare-finish
+	@mkdir -p $(G1066_DIR)/ports
+	for mode in func shift; do \
+	    FLOW_VT='LVT SLVT' FLOW_CELL_LEFS='asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef' \
+	    FLOW_FUNC_SDC=constraints/cfu_g1066_func.sdc FLOW_SHIFT_SDC=constraints/cfu_g1066_shift.sdc \
+	    GAP_DEF=$(G1066_SPARE_RESULTS)/final.def GAP_SPEF=$(G1066_SPARE_RESULTS)/final.spef GAP_MODE=$$mode GAP_PORTS='$(G1066_WATCHED)' \
+	    GAP_OUT=$(G1066_DIR)/ports/gap_$$mode.jsonl openroad -no_splash -exit scripts/gap_paths.tcl \
+	        > $(G1066_DIR)/ports/gap_$$mode.log 2>&1 || { tail -5 $(G1066_DIR)/ports/gap_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/gap_table.py --table $(G1066_DIR)/ports/gap_table.rst $(G1066_DIR)/ports/gap_func.jsonl $(G1066_DIR)/ports/gap_shift.jsonl
+
 # -----------------------------------------------------------------------------
 # Pictures
 # -----------------------------------------------------------------------------
