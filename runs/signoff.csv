@@ -15,6 +15,22 @@ cfu,setup_slack_ns,0.078738
 cfu,synth_cells,37866
 cfu,timed_endpoints,35854
 cfu,wire_length_um,464343
+cfu_g1066,bench_cycles_per_command,7.5385
+cfu_g1066,bench_idle_issue_cycles,8
+cfu_g1066,bench_reissue_gap_cycles,4
+cfu_g1066,cell_area_um2,6648.23
+cfu_g1066,core_area_um2,35777.6
+cfu_g1066,die_area_um2,36279.7
+cfu_g1066,excepted_endpoints,336
+cfu_g1066,exceptions,14
+cfu_g1066,hold_slack_ns,0.008259
+cfu_g1066,max_delays_ns,10.937
+cfu_g1066,period_ns,0.937
+cfu_g1066,power_mw,63.4583
+cfu_g1066,setup_slack_ns,0.024439
+cfu_g1066,synth_cells,38369
+cfu_g1066,timed_endpoints,35908
+cfu_g1066,wire_length_um,473896
 cfu_g933,bench_cycles_per_command,7.5397
 cfu_g933,bench_idle_issue_cycles,8
 cfu_g933,bench_reissue_gap_cycles,8
