@@ -632,3 +632,71 @@ of all five configurations.
      - Run 019: the ``wz_reject`` test's tag-wait case holds all 256 tags,
        changes the bit while a 08h waits in parse and checks the new
        status exactly; the random test toggles the bit under traffic.
+
+8 Release 1.5
+=============
+
+The plan of release 1.5, the 1066 MHz grade (CFU specification, section
+17), was reviewed by reading the plan against release 1.4's bench, RTL and
+figures. Run 021 is the grade's bench, gap and layout, and Run 022 the
+release run of all six configurations.
+
+.. list-table:: Findings on release 1.5
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The minimum core reset of 32 cycles fails its own derivation at
+       0.937 ns, where the 30 ns that the APB side needs are 33 core
+       cycles.
+     - Medium
+     - The minimum is derived again from ``core_ready``, which the reset
+       clears and the 256-cycle scrub keeps low, so that the APB side sees
+       the core not ready for at least 257 core cycles whatever the reset
+       length. The RTL bears out 32 cycles, which stand (section 17.4).
+     - Run 021: a probe in a scratch copy of the bench counted 32 sampled
+       edges in each of the 39 core resets of ``reset_core`` and
+       ``reset_both`` at 0.937 ns, with ``core_ready`` low for 288 core
+       cycles and the APB side's level for 27 APB cycles. Run 022: both
+       runs pass in sign-off's bench at 0.937 ns.
+   * - F2
+     - The bench's allowances are counted in core cycles while APB runs at
+       10 ns, so they lose their margin at 0.937 ns, and a timing patch
+       could fail ``bench``, ``gatesim`` or ``mutants`` with no fault.
+     - Medium
+     - ``eco/g1066/tb.patch`` sets every allowance as the time that it
+       gives at 1.25 ns and prints the run's period in the banner, and
+       changes nothing else (section 17.5).
+     - Run 021: before the patch 13 of seeds 1 to 80 ended on the
+       watchdog; with it all 80 pass (``make g1066-seeds``), the 12 runs
+       pass in ``make g1066-bench``, and every passing run's summary line
+       is unchanged. Seeds 15 and 67 at 1.070 ns pass with only the
+       watchdog raised, in 44,419 and 44,326 cycles.
+   * - F3
+     - The workload leaves an AXI fix at most one cycle in the loop from a
+       burst's last beat to the next AR issue.
+     - Medium
+     - A timing patch may add at most one cycle there and reports
+       ``cycles_per_command`` and ``reissue_gap_cycles``.
+     - Run 021: no RTL patch was needed. The ``axi_arready`` path closed
+       by splitting fetch's clock gates, barring the DC gates and
+       synthesis at high effort (section 17.7). The bench gives 7.5385
+       cycles per command and a reissue gap of 4 cycles, release 1.4's.
+       Run 022: sign-off's goals.
+   * - F4
+     - CI would leave the grade's new constraints unchecked until
+       ``make signoff``.
+     - Medium
+     - CI adds the lock check, ``design`` and ``bench`` of
+       ``signoff/cfu_g1066.toml``, the seed sweep, the grade's flow through
+       placement with its floorplan check and ``signoff run --early`` on
+       its placed DEF. Coverage and mutants of the grade's copy are not
+       added, since the grade has no RTL patch.
+     - Run 022: CI passed its 21 steps in 1,080 s on a clean clone of
+       ``e11387f``, beside the release run, so release 1.2's placement,
+       floorplan check and early run stay in CI.

@@ -1192,3 +1192,124 @@ the other 549 spare cells.
                                                             it
    ======  ===============================================  ===================================
 
+
+13 The 1066 MHz grade
+=====================
+
+Release 1.5 is the 1066 MHz grade of release 1.4's function, a new layout
+in release 1.0's outline with its pins and pin order, so it replaces any
+earlier release in the chip floorplan. ``core_clk`` runs at 0.937 ns, and
+the port budgets are those of section 5 in picoseconds. Every figure below
+is from the release run (Run 022).
+
+13.1 Clock
+----------
+
+The grade's tree was built for its own layout. The chip balances its
+interface registers to the mean arrival below, 2.0 ps later than release
+1.2's 263.6 ps at SS.
+
+.. table:: Register clock arrival in ps, release 1.5, sign-off and clock report of Run 022
+
+   ========  ======  =====  ==========================  ===========================
+   Clock     Corner  Mean   Latest, macros included      Skew, macros included
+   ========  ======  =====  ==========================  ===========================
+   core_clk  SS      265.8  308.7                       33.6
+   core_clk  TT      200.9  .                           .
+   core_clk  FF      164.5  189.6                       24.8
+   apb_clk   SS      81.9   89.8                        1.6
+   apb_clk   TT      60.4   .                           .
+   apb_clk   FF      48.2   52.9                        2.0
+   ========  ======  =====  ==========================  ===========================
+
+The farthest of the 903 ``core_clk`` port registers stands 18.1 ps from
+the mean at SS (13.8 ps at TT, 10.9 ps at FF), within sign-off's 46.9 ps,
+and the farthest of the 82 ``apb_clk`` port registers 0.9 ps. The worst
+clock slew is 38.9 ps at TT, at a spare flop. Each macro's clock stands 4.2
+to 15.8 ps ahead of the mean arrival at its feeding registers at SS and 3.9
+to 10.8 ps at FF. Fetch's issue and slot clock gates are copied once for
+each group of up to 24 of their registers, so the grade has 83 clock gates
+where the RTL has 62. The copies take the gate's enable and test enable,
+and sign-off's ``equiv`` and ``rtl`` pass with them.
+
+13.2 Port slack
+---------------
+
+The table gives the grade's worst port paths at sign-off, beside release
+1.4's.
+
+.. table:: Port slack, func, Run 022 and Run 020
+
+   ==============================  ======================  ======================
+   Check                           Release 1.4 (1.070 ns)  Release 1.5 (0.937 ns)
+   ==============================  ======================  ======================
+   Input setup, SS, worst          +44.3 ps                +24.4 ps
+                                   (``axi_arready``)       (``axi_arready``)
+   Output setup, SS, TT, FF        +165.5, +238.4,         +78.7, +132.3,
+                                   +280.9 ps               +163.0 ps
+   Output hold, SS, TT, FF         +71.3, +49.6,           +76.5, +51.5,
+                                   +36.3 ps                +36.5 ps
+   Hold, FF, worst path            +10.3 ps                +8.3 ps (from ``db_qid[7]``)
+   ==============================  ======================  ======================
+
+The worst output is ``axi_rready`` from staging's register. The block's
+hold at the ports is 8.3 ps at FF, which leaves the chip's 5% OCV and
+10 ps of uncertainty inside the block; a top that times the block flat
+reads hold a few picoseconds worse (section 9.3).
+
+13.3 Scan and spares
+--------------------
+
+The grade's eight chains are cut from its own tree. The chip's test
+program must take this table, not release 1.4's.
+
+.. table:: Scan chains of release 1.5
+
+   =====  ======  =======  =========
+   Chain  Flops   Clock    Inverts
+   =====  ======  =======  =========
+   0 - 5  1,147   core_clk yes
+   6      1,141   core_clk yes
+   7      90      apb_clk  no
+   =====  ======  =======  =========
+
+The 44 spare groups (572 spare cells and 44 tie cells, 88 spare flops) sit
+one in each 20 um tile of the grade's layout with 50 um2 or more of cells,
+by release 1.3's rules (section 11). Every spare is idle. The map is in
+``views/release-1.5/spare_map.txt``, and its names are the grade's own,
+unrelated to release 1.3's groups.
+
+13.4 Resets
+-----------
+
+The minimum lengths of section 6.1 stand: 32 ``core_clk`` cycles (29.98 ns
+at 0.937 ns) and 4 ``apb_clk`` cycles. At 0.937 ns the 32 cycles no longer
+cover 3 APB cycles, but the APB side needs only to see ``core_ready`` low,
+and the core reset and the 256-cycle scrub after it keep ``core_ready``
+low for 288 core cycles (270 ns) at the minimum length (CFU specification,
+section 17.4).
+
+13.5 Views
+----------
+
+Release 1.5 has views of its own, built from its final layout, with the
+spare map and the checksums of its final DEF, GDS, netlist, SPEFs and SDCs,
+which ``make g1066-check-release`` compares with a rebuild.
+
+.. table:: Views of release 1.5
+
+   =========================  ==================================================
+   Item                       Release 1.5
+   =========================  ==================================================
+   Final layout               new layout of release 1.4's RTL at 937 ps with
+                              44 spare groups (Run 021, rebuilt in Run 022)
+   Built and checked by       ``make g1066-views``
+   Build folder               ``build/g1066/spare/views``
+   Committed LEF and Liberty  ``views/release-1.5``, with ``spare_map.txt``
+   Sign-off configuration     ``signoff/cfu_g1066.toml``
+   =========================  ==================================================
+
+Its Liberty models hold the grade's timing at 0.937 ns and must not be
+mixed with another release's. Power is 63.5 mW at TT on the workload, of
+which the macros' assumed 5.34 mW each give 52.9 mW, and the static drop
+is 1.63% on VDD and 1.59% on VSS with release 1.2's bump map.

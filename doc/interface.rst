@@ -416,8 +416,11 @@ two-flop synchronizer to become a synchronous reset of its domain. In
 
 The core reset length lets the APB side see the core in reset through its own
 two-flop synchronizer (three APB cycles, 30 ns) so that an APB access in
-progress ends with an error. The APB reset length covers the APB synchronizer
-and one cycle to clear the slave.
+progress ends with an error. At the 1066 MHz grade's 0.937 ns the 32 cycles
+last 29.98 ns; the APB side then sees ``core_ready`` low, which the reset
+and the 256-cycle scrub hold for 288 core cycles, and the minimum stands
+(CFU specification, section 17.4). The APB reset length covers the APB
+synchronizer and one cycle to clear the slave.
 
 While the core is in reset or scrubbing, ``db_ready``, ``axi_rready``,
 ``tr_ready``, ``ctx_req_ready`` and ``axi_arvalid``, ``sr_valid``,

@@ -210,6 +210,10 @@ Ports, pins, clocks, budgets, outline, floorplan and every register but
 holds for both. The figures of sections 1 to 12 come from the runs that
 built release 1.0, each named where it is given. Those of release 1.1 come
 from its sign-off run (Run 011: ECO nswp) and are given in section 13.
+The later releases are given in sections of their own: the 933 MHz grade
+(release 1.2, section 14), its spare cells (release 1.3, section 15), the
+Write Zeroes refusal (release 1.4, section 16) and the 1066 MHz grade
+(release 1.5, section 17).
 
 2 State loop
 ============
@@ -849,6 +853,11 @@ The minimum lengths are set by the synchronizers they must pass.
                                         more than the 3 core cycles (3.75 ns) the
                                         core needs to see it fall.
    ==========  =======================  ============================================
+
+At the 1066 MHz grade's 0.937 ns, 32 core cycles last 29.98 ns and no
+longer cover the 3 ``apb_clk`` cycles of this derivation. The minimum of 32
+cycles stands there on another ground, the ``core_ready`` level that the
+reset and the scrub hold low (section 17.4).
 
 When both resets are applied together, the APB side ends every access with
 PSLVERR until the core has finished its scrub. The reset lengths do not
@@ -2379,3 +2388,354 @@ final netlist, without its idle spare and tie cells, equal to the patched
 RTL. The scan shift simulation passes through all eight chains with chain
 3 at 1,147 flops, and the reset simulation leaves no control output
 unknown.
+
+17 Release 1.5, the 1066 MHz grade
+==================================
+
+17.1 Change
+-----------
+
+Release 1.5 is the 1066 MHz speed grade of release 1.4's function. It pairs
+with an LPDDR4X-4266 memory controller clocked at 0.469 ns, from which the
+core clock is taken at 1:2, so ``core_clk`` runs at 0.937 ns (0.9377 ns
+rounded down) at SS, 0.63 V and 100 C in functional mode. The RTL is
+release 1.4's patched copy, release 1.0's RTL with the patches of releases
+1.1 and 1.4, so the namespace write protection and ``CTRL.WZ_REJECT`` enter
+the layout from the RTL and not from spare cells. The layout is new, in
+release 1.0's outline with its pins, pin order, macro places, power grid
+and the three manufacturability rules, so that it drops into the chip
+floorplan made for releases 1.0 to 1.4. It carries spare groups by release
+1.3's rules (section 15), derived from its own layout.
+
+.. table:: What release 1.5 changes
+
+   ======================  ==============================  ==================================
+   Item                    Release 1.4                     Release 1.5
+   ======================  ==============================  ==================================
+   ``core_clk`` period     1,070 ps                        937 ps
+   Port budgets            500, 625, 450 ps, APB 4 ns      the same in picoseconds
+   Function                release 1.3's layout with a     release 1.4's patched RTL
+                           metal-only patch
+   Libraries               LVT, SLVT for setup repair      the same, at most 25% SLVT
+   Spare cells             release 1.3's groups            44 groups from the grade's own
+                                                           layout
+   Macro power             4.7 mW a macro                  5.34 mW a macro, scaled with the
+                                                           clock
+   Bench                   release 1.4's, 1.07 ns          release 1.4's with the grade's
+                                                           allowance patch, 0.937 ns
+   Sign-off configuration  ``signoff/cfu_wzr.toml``        ``signoff/cfu_g1066.toml``
+   Build folder            ``build/wzr``                   ``build/g1066``
+   ======================  ==============================  ==================================
+
+No RTL change was needed for the grade (section 17.7). ``apb_clk`` stays at
+100 MHz, and scan shift at 100 MHz with its 4 ns budgets.
+
+17.2 Clock and budgets
+----------------------
+
+The port budgets are release 1.0's in picoseconds, as for the 933 MHz
+grade (section 14.2), because the chip's wires and the neighbours' delays
+do not shrink with the unit's clock. The block's share is the period less
+the external delay and the 40 ps of setup uncertainty.
+
+.. table:: Port budgets of the grade at SS
+
+   ==========================  ========  =========  ===========  ========================
+   Interface                   Period    Outside    Inside       Release 1.4 inside
+   ==========================  ========  =========  ===========  ========================
+   Doorbell                    937 ps    500 ps     397 ps       530 ps
+   AXI4 read                   937 ps    625 ps     272 ps       405 ps
+   Sub-request, tag return,    937 ps    450 ps     447 ps       580 ps
+   context
+   APB                         10 ns     4,000 ps   5,960 ps     5,960 ps
+   Scan ports, ``core_rst_n``  937 ps    374.8 ps   static       static
+   ==========================  ========  =========  ===========  ========================
+
+The scan ports and ``core_rst_n`` are static in functional mode and keep
+40% of the period outside, 374.8 ps. The grade's functional constraints hold
+``scan_mode`` and ``scan_en`` at 0, as release 1.2's do, and its shift
+constraints are release 1.0's. ``core_rst_n`` must reach its synchronizer's
+first stage within 937 ps, and paths between ``core_clk`` and ``apb_clk``
+are held to one core period either way. The grade's constraints add no
+multicycle path. Register paths keep 937 - 40 = 897 ps before OCV, so every
+register path with less than 133 ps of slack at 1.070 ns fails unless the
+new layout makes it faster.
+
+The tightest port is ``axi_arready``. It is not registered at the edge: it
+completes the issue handshake in the cycle it arrives, through fetch's
+``take`` term, into the enables of the issue and slot clock gates and the
+tracker's free list. Its 272 ps inside the block also pay the clock gate's
+enable setup and the lead of the gate's clock over the mean arrival that
+the budget counts from.
+
+17.3 Rate
+---------
+
+The bench's 960-cycle round trip and its limit of 7.55 cycles per command
+check the microarchitecture at any clock (section 14.3). At 0.937 ns the
+host round trip of about 1.2 us is 1,281 cycles, so the grade sustains
+about one command every 9.4 cycles, about 106 million commands per second,
+as every earlier release does. The grade gains parse and issue headroom
+and a core clock taken from the memory controller's, not host-bound rate.
+
+.. table:: Bench figures at 0.937 ns, release 1.4's RTL with the grade's bench patch
+
+   ==========================================  ========  ======
+   Figure                                      Value     Goal
+   ==========================================  ========  ======
+   Cycles per command, workload                7.5385    7.55
+   Idle doorbell to ARVALID                    8 cycles  12
+   Gap from a burst's last beat to the next    4 cycles  none
+   AR issue (``reissue_gap_cycles``)
+   ==========================================  ========  ======
+
+The rate leaves 1.47 cycles of room in each round of 128 commands. A timing
+patch could therefore have added at most one cycle to the loop from a
+burst's last beat to the next AR issue. None was needed, so the figures
+are release 1.4's.
+
+17.4 Reset length
+-----------------
+
+Section 8.2 derives the minimum ``core_rst_n`` as the core synchronizer's 3
+cycles and 3 ``apb_clk`` cycles (30 ns) for the APB side to see the core in
+reset. At 0.937 ns 30 ns is 33 core cycles, and 32 cycles last 29.98 ns, so
+that derivation does not hold at the grade's clock. The APB side does not
+see the reset pulse, however. It sees ``core_ready``:
+
+- The core reset passes the two-flop synchronizer ``u_core_rst_sync``, and
+  ``core_ready`` (``cfu_regs``) clears at the third core edge after the
+  port falls.
+- ``core_ready`` rises one cycle after both scrubs end, the queue state's
+  and the namespace table's, each of 256 rows after the reset is released.
+  A reset whose port is taken low at N edges therefore keeps ``core_ready``
+  low for N + 256 core cycles.
+- The APB side takes ``core_ready`` through its own two-flop synchronizer
+  ``u_ready_sync``, which has no reset, and fails every access in progress
+  or starting with PSLVERR while the synchronized level is low. It acts on
+  that level alone and keeps no record of the reset.
+
+A reset that the core synchronizer takes at one edge thus holds the APB
+side off for at least 257 core cycles (241 ns, 24 APB cycles), far longer
+than its synchronizer needs. The RTL bears out any length that the core
+synchronizer samples, and the 32 cycles of the specification stand at
+0.937 ns on this ground. At 32 cycles ``core_ready`` stays low for 288 core
+cycles (270 ns). The bench's ``reset_core`` and ``reset_both`` runs drive
+every core reset for exactly 32 cycles at the run's period. A probe in a
+scratch copy of the bench counted 32 sampled low edges in each of the 20
+and 19 pulses of the two runs, 288 core cycles of ``core_ready`` low and 27
+APB cycles of the synchronized level low (Run 021).
+
+17.5 Testbench patch
+--------------------
+
+The bench counts its run allowances in core cycles while its APB traffic
+runs at a fixed 10 ns, so an APB access costs a third more core cycles at
+0.937 ns than at 1.25 ns. On release 1.4's RTL at 0.937 ns, 13 of the
+random test's seeds 1 to 80 ended on its 40,000-cycle watchdog, and
+``reset_core`` used 52,802 of its 60,000 cycles. The grade's bench patch
+(``eco/g1066/tb.patch``) sets each allowance as the time that it gives at
+the bench's 1.25 ns base, the base count times 1.25 / period rounded up, so
+that 40,000 cycles become 50 us (53,362 cycles at 0.937 ns). It converts
+every watchdog, the drain limits, the wait for a read and the staging and
+error loops' bounds, and leaves alone the counts in APB cycles, the design
+figures that the bench checks, the reset lengths and all stimulus. It also
+makes the banner print the period that the run uses. It changes nothing
+else: the 12 listed runs and the 67 seeds that passed before give the same
+summary lines with it. It is the grade's only bench change and is locked at
+release.
+
+With the patch all 80 seeds pass at 0.937 ns, the longest (seed 55) in
+48,111 of its 53,362 cycles, and every listed run stays within its
+allowance, ``reset_core`` at 66%. At 1.070 ns seeds 15 and 67 of release
+1.4's unpatched bench also end on the watchdog; with only the watchdog
+raised in a scratch copy they complete with every check passing, in 44,419
+and 44,326 cycles, so the allowance ends them and not the design (Run 021).
+
+17.6 Build
+----------
+
+The grade's make include builds release 1.4's patched copy, with the
+patches of ``eco/g1066`` on top, from synthesis to GDS in ``build/g1066``
+with the release stages, LVT as the base and SLVT for setup repair, both
+LEFs and the grade's constraint files at 937 ps. Release 1.0's pins and
+pin order are copied from its floorplan. The grade's own settings are in a
+file of their own:
+
+- Synthesis runs at high effort. At the default effort synthesis estimated
+  the clock out of reach by 154 ps on the state loop's write data and built
+  for what was in reach, which left ``axi_arready`` five gates deep in
+  front of fetch's clock gates.
+- Fetch is kept in the slot between SG1 and NS below the north band's top,
+  as in release 1.2.
+- Before the clock tree, fetch's issue gate and its two slot gates each get
+  one copy for every group of at most 24 of their registers, split along
+  the wider side of the group's box. Each of the three gates drove over 100
+  registers, so the tree clocked it 102 ps ahead of the mean arrival, where
+  its enable, late from ``axi_arready``, had the least time. The copies
+  drive their registers directly and sit at the tree's last level.
+- The DC clock gates are barred from the tree builder's sizing. Their
+  enable setup is 75 to 85 ps at SS against about 45 ps for the plain
+  gates of the same drive, and the tree builder had sized fetch's gates to
+  the largest of them.
+- M6 carries no derate in global routing, and the ECO and final stages
+  read the constraints again on the extracted wires, as in release 1.2.
+
+The spare groups are planned on the grade's finished layout and placed by
+release 1.3's ECO step (section 15) as a stage of the grade's flow, with
+release 1.3's tile, area and hot-spot rules. The final layout is the spare
+stage's.
+
+17.7 Gap and closure
+--------------------
+
+Release 1.4's routed layout, timed at 0.937 ns under the grade's
+constraints, fails 294 endpoints at SS setup with a worst slack of
+-88.4 ps and a total of -7,890 ps on the flow's extraction; hold and shift
+meet at both corners (Run 021). The table gives the head of the gap by
+unit and class of path.
+
+.. table:: Failing endpoints of release 1.4 at 0.937 ns, func, SS setup, Run 021
+
+   ========  =======  =======  ==========  =========
+   Unit      Class    Failing  Worst (ps)  Depth max
+   ========  =======  =======  ==========  =========
+   u_fetch   in2reg   43       -88.4       11
+   u_arb     reg2reg  70       -72.2       26
+   u_qstate  reg2reg  89       -60.4       30
+   u_ctx     reg2reg  7        -57.9       30
+   u_stage   reg2reg  75       -28.7       26
+   u_split   reg2reg  3        -20.7       25
+   u_parse   reg2reg  6        -19.8       24
+   u_intake  reg2reg  1        -0.6        25
+   ========  =======  =======  ==========  =========
+
+All port paths that fail start at ``axi_arready``. No output and no bounded
+path fails. The two further inputs that the plan named stay positive. The
+table below gives each watched port's worst path, with the time from the
+port to the endpoint and the time that the check leaves for it.
+
+.. table:: Watched ports of release 1.4 at 0.937 ns, Run 021
+
+   =================  ========  ==================================  =========  ============  ==========
+   Port               Check     Endpoint                            Path (ps)  Allowed (ps)  Slack (ps)
+   =================  ========  ==================================  =========  ============  ==========
+   ``axi_arready``    SS setup  fetch's issue clock gate, ENA       177.7      89.1          -88.4
+   ``ctx_req_valid``  SS setup  ``u_ctx.u_cx1.u_macro/addr_in[0]``  316.7      349.7         +33.4
+   ``sr_ready``       SS setup  ``u_split.done[14]``                338.7      388.7         +50.1
+   ``axi_arready``    FF hold   ``u_fetch.arvalid_q``               64.0       30.4          +33.5
+   ``ctx_req_valid``  FF hold   ``u_ctx.u_cx1.u_macro/ce_in``       93.9       78.3          +15.6
+   ``sr_ready``       FF hold   ``u_split.split_busy``              58.3       43.1          +15.2
+   =================  ========  ==================================  =========  ============  ==========
+
+The gap decided the order of work. The register paths are state loop,
+arbiter and context paths of 17 to 30 cells with at most 72 ps to find,
+which SLVT repair reaches. The ``axi_arready`` path has six to eight cells,
+and its 89 ps of room are short because of the clock gate, which SLVT
+repair does not change. It needed placement and clock work first, and an
+RTL change only if those failed.
+
+The attempts are below. Each was judged after the tree, and the chosen one
+carried through routing; Run 021 gives the reports.
+
+.. table:: Closure attempts, func SS setup, flow's figures, Run 021
+
+   ==========================================  ==========  ==========  ============================
+   Attempt                                     After tree  Routed      Result
+   ==========================================  ==========  ==========  ============================
+   1. Release 1.2's settings at 937 ps         -69.7 ps    -54.8 ps    44 ends fail: fetch's gate
+                                                                       enables and free list from
+                                                                       ``axi_arready``, 13 state
+                                                                       loop write-data bits
+   The tree builder's own gate copies          -70.5 ps    not routed  no copy of fetch's gates
+   DC gates barred                             -60.1 ps    not routed  each gate still drives over
+                                                                       100 registers from high in
+                                                                       the tree
+   Fetch's gates split, DC gates barred        -48.2 ps    not routed  gates 76 ps early, enable
+                                                                       setup 51 ps, ``take`` term
+                                                                       five gates deep
+   2. As above, synthesis at high effort       +3.5 ps     +24.1 ps    met, chosen
+   As 2, synthesis for speed                   -13.2 ps    not routed  worse than 2
+   ==========================================  ==========  ==========  ============================
+
+Attempt 1 showed the cause: the issue gate's clock arrived at 170.5 ps
+against the 272.8 ps mean from which the AXI4 budget counts, and its
+ICGx8DC enable setup took 82.6 ps, so the 138 ps from the port to the gate
+missed by 53.9 ps. Splitting the gates moved their clock to the tree's
+last level, barring the DC gates halved the setup, and synthesis at high
+effort shortened the ``take`` term. The routed layout met with +24.1 ps, and
+the spare stage left +23.6 ps. No RTL change was needed, and the AR
+handshake at the port is release 1.4's.
+
+17.8 Results
+------------
+
+Run 022 is the release run: ``make signoff`` on a clean clone, which
+rebuilt all six releases and signed them off. Release 1.5's figures are
+below, beside release 1.4's from Run 020; slack is the sign-off's, and the
+other rows name the own script that gave them.
+
+.. table:: Release 1.5 against release 1.4, Run 022 and Run 020
+
+   ==============================  ====================  ====================  ===================
+   Figure                          Release 1.4           Release 1.5           Source
+   ==============================  ====================  ====================  ===================
+   ``core_clk`` period             1,070 ps              937 ps                constraints
+   Setup, func, SS, TT, FF         +44.3, +151.0,        +24.4, +91.5,         sign-off
+                                   +208.4 ps             +127.3 ps
+   Hold, func, SS, TT, FF          +29.5, +19.2,         +28.0, +18.4,         sign-off
+                                   +10.3 ps              +8.3 ps
+   Setup and hold, shift, SS, FF   +5.31 ns, +10.3 ps    +5.23 ns, +8.3 ps     sign-off
+   Output setup, SS, TT, FF        +165.5, +238.4,       +78.7, +132.3,        sign-off
+                                   +280.9 ps             +163.0 ps
+   Output hold, SS, TT, FF         +71.3, +49.6,         +76.5, +51.5,         sign-off
+                                   +36.3 ps              +36.5 ps
+   ``axi_arready``, SS setup       +44.3 ps              +24.4 ps              sign-off
+   ``ctx_req_valid``, SS setup     .                     +49.2 ps              gap script
+   ``sr_ready``, SS setup          .                     +118.5 ps             gap script
+   Mean arrival, SS, TT, FF        263.8, 197.0,         265.8, 200.9,         sign-off
+                                   159.3 ps              164.5 ps
+   Port registers from the mean    11.8 ps               18.1 ps               sign-off
+   Insertion, latest, SS and FF    302.1, 184.8 ps       308.7, 189.6 ps       clock report
+   Skew, macros included, SS, FF   30.4, 22.4 ps         33.6, 24.8 ps         clock report
+   Clock slew, TT, worst           46.9 ps              38.9 ps               sign-off
+   Synthesized cells               38,730                38,378                synthesis log
+   Placed cells, SLVT share        44,160, 3.02%         44,608, 22.48%        Vt count
+                                                         (10,027 cells)
+   Utilization, start and final    52.21%, 53.95%        52.23%, 53.91%        utilization
+   Hold buffers                    2,462                 2,702                 hold-buffer count
+   Trunk wire on M6 and M7         98.22%                98.24%                rule report
+   Spare groups, cells, ties       43, 559, 43           44, 572, 44           spare map
+   Leakage, TT and SS, cells       0.0645, 0.593 mW      0.145, 1.050 mW       leakage script
+   Power, TT, workload             55.91 mW              63.46 mW              sign-off
+   Static drop, VDD and VSS        1.444%, 1.407%        1.633%, 1.590%        sign-off
+   Cycles per command, idle issue  7.5397, 8             7.5385, 8             bench
+   ==============================  ====================  ====================  ===================
+
+The worst setup path at SS, +24.4 ps, runs from ``axi_arready`` to the
+enable of one of the issue gate's copies, within the 272 ps that the AXI4
+budget leaves. The register paths of the gap all meet. The two watched
+inputs keep their room: ``ctx_req_valid`` now ends at the enable of the
+second context macro's clock gate, and ``sr_ready`` at split's LBA
+register. Both figures are the flow's extraction, from
+``make g1066-ports``; sign-off reports the worst path only.
+
+SLVT rose from 3% to 22.5% of the cells, within the 25% allowed, and with
+it the leakage of the standard cells, 2.2 times release 1.4's at TT and 1.8
+times at SS; with the macros' typical view it is 1.30 mW at TT and 2.21 mW
+at SS. No power recovery was run on the layout. Power rises with the clock:
+the macros' assumed 5.34 mW each give 52.9 mW of the 63.5 mW. Hold at FF is
+8.3 ps at an input port register, and 240 more hold buffers than release
+1.4 were needed at the shorter period.
+
+Scan keeps eight chains, cut from the grade's own tree: six of 1,147
+``core_clk`` flops, one of 1,141 and one of 90 ``apb_clk`` flops. The
+``core_clk`` chains each pass an odd number of scan flops, and invert. The
+shift simulation passes through every chain, also with ``apb_clk`` 2.5 ns
+late, and the four-state reset simulation leaves no control output unknown,
+on the grade's RTL and on the final netlist. Sign-off's ``equiv`` and
+``rtl`` pass on the final netlist as laid out. The project's own check finds
+it equal to the grade's RTL with scan held off, the idle spare and tie cells
+left out, and each clock gate copy merged into its gate once its clock,
+enable and test enable trace through buffers to the gate's own; without
+the merge its solver left the copies unpaired and gave no answer.

@@ -59,3 +59,16 @@ specification, section 16). The frozen RTL and the locked bench stay as
 they are, the bench change is ``eco/wzr/tb.patch``, and the patched copy
 passes its bench, coverage and mutants in CI and in sign-off (Run 019,
 Run 020).
+
+Release 1.5
+===========
+
+Release 1.5, the 1066 MHz grade, changes no RTL. It builds release 1.4's
+patched copy, and ``eco/g1066/`` holds a testbench patch alone, which sets
+the run allowances as time and prints the run's period. An RTL change for
+timing would have needed a placed or routed path report under the grade's
+constraints that Vt, sizing and placement could not meet. Attempt 1's
+routed report left ``axi_arready`` 54.8 ps short at fetch's clock-gate
+enables, and the layout met it without an RTL change by splitting those
+gates, barring the DC gates and synthesis at high effort (Run 021). The
+AR handshake at the port is release 1.4's.
