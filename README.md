@@ -27,8 +27,8 @@ in a new layout at 0.937 ns with release 1.0's outline, pins and pin order,
 and 44 spare groups planned on its own layout. It closed without an RTL
 change: synthesis at high effort, fetch's three clock gates split by
 register group before the tree, and the DC clock gates barred from the
-tree builder, took the `axi_arready` path from -54.8 ps to +24.4 ps at
-sign-off (CFU specification, section 17). Release 1.5 is commit `6fdfb4b` and is signed off (Run 022: release 1.5, in
+tree builder, took the `axi_arready` path from -54.8 ps (routed, flow
+figure of the first attempt) to +24.4 ps at sign-off (CFU specification, section 17). Release 1.5 is commit `6fdfb4b` and is signed off (Run 022: release 1.5, in
 the run records): `make signoff` on a clean clone rebuilt all six releases
 in 133 minutes and gave SIGNOFF PASS for each (`cfu` 29 passed, the other five
 30 each), with releases 1.2 to 1.5 at their committed checksums. The
