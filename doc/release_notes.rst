@@ -83,7 +83,7 @@ because its solver could not pair the copies of fetch's clock gates. The
 check now merges the copies into their gates after tracing their inputs
 through buffers (``009701a``, ``ca35884``), and on the release run's layout
 from a clone of ``6fdfb4b`` it gives EQUIVALENT. ``signoff run
-signoff/cfu_g1066.toml --release`` on ``6fdfb4b`` is run alone after the release run, since its first start was killed by the kernel for memory beside the release run's three sign-offs; its verdict is not yet recorded here.
+signoff/cfu_g1066.toml --release`` on ``6fdfb4b`` gives SIGNOFF PASS with 31 checks passed and nothing open (16 minutes). Its first start, beside the release run's three last sign-offs, was killed by the kernel for memory, and it ran again alone.
 
 1.3 Closed in this release
 --------------------------

@@ -27,9 +27,10 @@ then gave EQUIVALENT in 36 s, with no stage built again.
 
 The record of the figures was committed as ``6fdfb4b``, and
 ``signoff run signoff/cfu_g1066.toml --release -j 6`` ran on a clone of it
-against the release run's layout (its first start, beside the release run, was killed by the kernel for memory after 3 minutes 41 seconds, and it runs again alone). CI (``.ci/run``) passed
+against the release run's layout (15 minutes 41 seconds; its first start, beside the release run's three last sign-offs, was killed by the kernel for memory after 3 minutes 41 seconds, and it ran again alone). CI (``.ci/run``) passed
 its 21 steps in 1,080 s on a clean clone of ``e11387f``, beside the release
-run.
+run, and again in 1,107 s on a clean clone of ``c1a9ca5`` beside the
+``--release`` run.
 
 From ``make signoff``::
 
@@ -53,7 +54,20 @@ grade's flow, its gate split and its spare stage repeat exactly.
 
 From ``--release``::
 
-    (not yet recorded)
+    PASS  lock         3 of 3 items passed
+    PASS  rebuilt      3 of 3 items passed
+    PASS  frozen       3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS cfu_g1066: 31 passed; not applicable: antenna, levels, faults
 
 2 Release 1.5 figures
 =====================
