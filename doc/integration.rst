@@ -1265,13 +1265,13 @@ program must take this table, not release 1.4's.
 
 .. table:: Scan chains of release 1.5
 
-   =====  ======  =======  =========
-   Chain  Flops   Clock    Inverts
-   =====  ======  =======  =========
-   0 - 5  1,147   core_clk yes
-   6      1,141   core_clk yes
-   7      90      apb_clk  no
-   =====  ======  =======  =========
+   =====  ======  ========  =======
+   Chain  Flops   Clock     Inverts
+   =====  ======  ========  =======
+   0 - 5  1,147   core_clk  yes
+   6      1,141   core_clk  yes
+   7      90      apb_clk   no
+   =====  ======  ========  =======
 
 The 44 spare groups (572 spare cells and 44 tie cells, 88 spare flops) sit
 one in each 20 um tile of the grade's layout with 50 um2 or more of cells,

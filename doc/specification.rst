@@ -2698,7 +2698,7 @@ other rows name the own script that gave them.
    Port registers from the mean    11.8 ps               18.1 ps               sign-off
    Insertion, latest, SS and FF    302.1, 184.8 ps       308.7, 189.6 ps       clock report
    Skew, macros included, SS, FF   30.4, 22.4 ps         33.6, 24.8 ps         clock report
-   Clock slew, TT, worst           46.9 ps              38.9 ps               sign-off
+   Clock slew, TT, worst           46.9 ps               38.9 ps               sign-off
    Synthesized cells               38,730                38,378                synthesis log
    Placed cells, SLVT share        44,160, 3.02%         44,608, 22.48%        Vt count
                                                          (10,027 cells)

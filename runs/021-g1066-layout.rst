@@ -2,9 +2,9 @@
 .. 021-g1066-layout.rst : the 1066 MHz grade's bench, gap and layout
 .. ===========================================================================
 
-==================================================
+=======================================================
 Run 021: bench, gap and layout of the grade at 0.937 ns
-==================================================
+=======================================================
 
 1 Bench
 =======
