@@ -35,7 +35,7 @@ in 133 minutes and gave SIGNOFF PASS for each (`cfu` 29 passed, the other five
 project's equivalence check of release 1.5 failed there, undecided on the
 copies of fetch's clock gates, and passes on the same layout since it
 merges the copies into their gates (commits `009701a` and `ca35884`).
-`signoff run signoff/cfu_g1066.toml --release` on `6fdfb4b` gives SIGNOFF PASS with 31 checks passed and nothing open (16 minutes, run alone after its first start was killed by the kernel for memory beside the release run's sign-offs). CI passed its 21 steps again on commit `c1a9ca5`, whose later changes are documents, in 1,107 s beside the `--release` run. Every release
+`signoff run signoff/cfu_g1066.toml --release` on `6fdfb4b` gives SIGNOFF PASS with 31 checks passed and nothing open (16 minutes, run alone after its first start was killed by the kernel for memory beside the release run's sign-offs). CI passed its 21 steps again on commit `c1a9ca5` in 1,107 s beside the `--release` run, and alone on commit `cb92f74`, whose later change is this sentence, in 1,011 s. Every release
 is described in the [CFU release notes](doc/release_notes.rst). Release
 1.0's, 1.2's, 1.3's and 1.4's layouts are pictured in
 [doc/images/cfu_layout.png](doc/images/cfu_layout.png),
