@@ -202,8 +202,8 @@ wzr-mask-list: wzr-gds
 	cmp -s $(WZR_DIR)/mask_list.txt views/release-1.4/mask_list.txt || \
 	    { echo "wzr-mask-list: views/release-1.4/mask_list.txt differs from the rebuilt list"; exit 1; }
 
-# Each spoiled copy of release 1.3's GDS must fail, and that GDS compared
-# with itself must pass.
+# Each spoiled copy of release 1.3's GDS must fail, but a label-only change
+# must pass, and that GDS compared with itself must pass.
 wzr-test-mask-list: wzr-release-1.3
 	MASK_LIST_OPTIONS='$(WZR_MASK_OPTIONS)' PYTHON_EXE=$(PYTHON_EXE) scripts/test_mask_list.sh $(SPARE_RESULTS)/final.gds
 

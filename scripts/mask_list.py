@@ -147,7 +147,8 @@ def flat_texts(layout, top, number):
 
 def polygon_changes(old, new, numbers, threads, tile):
     """Merged polygons of old XOR new on each layer, run in tiles. Pieces cut
-    at tile edges are merged again before they are counted."""
+    at tile edges are merged again before they are counted. Texts do not
+    enter the regions, and are counted by text_changes alone."""
     processor = db.TilingProcessor()
     processor.dbu = old[0].dbu
     processor.threads = threads
@@ -182,12 +183,14 @@ def text_changes(old, new, numbers):
 def main():
     parser = argparse.ArgumentParser(
         description="Compare two GDS files layer by layer (XOR of the flattened top cell) and list the "
-                    "layers that differ. Exit 1 when a layer outside the allowed set differs, or when "
-                    "a file cannot be read, has no single top cell or holds a layer without a name.")
+                    "layers whose polygons differ. Texts are compared apart, and a layer whose texts "
+                    "alone differ is listed as label-only and allowed. Exit 1 when the polygons of a "
+                    "layer outside the allowed set differ, or when a file cannot be read, has no single "
+                    "top cell or holds a layer without a name.")
     parser.add_argument("old", help="GDS of the released layout")
     parser.add_argument("new", help="GDS of the changed layout")
     parser.add_argument("--allowed", nargs="*", default=[], metavar="LAYER",
-                        help="layers that may differ; M2 covers M2 pin and M2 label too (default: none)")
+                        help="layers whose polygons may differ; M2 covers M2 pin and M2 label too (default: none)")
     parser.add_argument("--name", action="append", default=[], metavar="LAYER/DATATYPE=NAME",
                         help="name for a layer that the kit leaves unnamed")
     parser.add_argument("--technology", default=os.path.join(KIT, "asap7.lyt"),
@@ -233,7 +236,7 @@ def main():
     say(f"mask_list: new {args.new}, top cell {new[1].name}")
     say(f"mask_list: names from {properties_path} and {args.technology}"
         + "".join(f", {layer}/{datatype} {name} from the command line" for (layer, datatype), name in added.items()))
-    say("mask_list: changed counts the merged polygons of old XOR new and the texts found in one file only")
+    say("mask_list: polygons counts the merged polygons of old XOR new, texts the texts found in one file only")
 
     old_counts = shape_counts(*old)
     new_counts = shape_counts(*new)
@@ -244,27 +247,30 @@ def main():
             f"in the kit's layer properties or layer map")
         finish(1)
 
-    changes = polygon_changes(old, new, numbers, args.threads, args.tile)
-    for number, count in text_changes(old, new, numbers).items():
-        changes[number] += count
+    polygons = polygon_changes(old, new, numbers, args.threads, args.tile)
+    texts = text_changes(old, new, numbers)
 
     # Table
     say()
     width = max(14, *(len(names[number]) for number in numbers))
-    say(f"{'layer':<9s} {'name':<{width}s} {'old shapes':>12s} {'new shapes':>12s} {'changed':>10s}")
-    say(f"{'-' * 9} {'-' * width} {'-' * 12} {'-' * 12} {'-' * 10}")
+    say(f"{'layer':<9s} {'name':<{width}s} {'old shapes':>12s} {'new shapes':>12s} {'polygons':>10s} {'texts':>10s}")
+    say(f"{'-' * 9} {'-' * width} {'-' * 12} {'-' * 12} {'-' * 10} {'-' * 10}")
     for number in numbers:
         say(f"{number[0]:>4d}/{number[1]:<4d} {names[number]:<{width}s} {old_counts.get(number, 0):>12d} "
-            f"{new_counts.get(number, 0):>12d} {changes[number]:>10d}")
+            f"{new_counts.get(number, 0):>12d} {polygons[number]:>10d} {texts[number]:>10d}")
     say()
 
     # Masks and verdict
-    differ = [number for number in numbers if changes[number]]
+    # A layer whose texts alone differ orders no mask and passes even outside
+    # the allowed set, because texts are not printed on a mask.
+    differ = [number for number in numbers if polygons[number]]
+    label_only = [number for number in numbers if texts[number] and not polygons[number]]
     masks = list(dict.fromkeys(split_name(names[number])[0] for number in differ))
     allowed = set(args.allowed)
     outside = [number for number in differ
                if names[number] not in allowed and split_name(names[number])[0] not in allowed]
     say(f"layers that differ : {', '.join(names[number] for number in differ) or 'none'}")
+    say(f"label-only         : {', '.join(names[number] for number in label_only) or 'none'}")
     say(f"masks to order     : {' '.join(masks) or 'none'}")
     say(f"allowed            : {' '.join(args.allowed) or 'none'}")
     say(f"outside allowed    : {', '.join(names[number] for number in outside) or 'none'}")
@@ -273,7 +279,8 @@ def main():
         say(f"FAIL  mask_list: {len(outside)} layers outside the allowed set differ "
             f"({', '.join(names[number] for number in outside)})", f", {seconds:.0f} s")
         finish(1)
-    say(f"pass  mask_list: {len(differ)} layers differ, {len(masks)} masks, all in the allowed set", f", {seconds:.0f} s")
+    say(f"pass  mask_list: {len(differ)} layers differ, {len(masks)} masks, all in the allowed set, "
+        f"{len(label_only)} label-only", f", {seconds:.0f} s")
     finish(0)
 
 
