@@ -26,8 +26,16 @@ set_propagated_clock [all_clocks]
 # Parasitics and timing model
 # -----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $views/cfu_$corner.spef
+# An ECO that changes no wire hands off sign-off's own extraction of its
+# layout (VIEW_PARASITICS, one SPEF a corner), so that the views time the
+# block as sign-off did. The flow's extraction read up to 23 ps worse on long
+# paths that a Vt swap had brought near its guard.
+if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) ne ""} {
+    file copy -force $::env(VIEW_PARASITICS)/$upper.spef $views/cfu_$corner.spef
+} else {
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $views/cfu_$corner.spef
+}
 read_spef $views/cfu_$corner.spef
 write_timing_model -library_name cfu_$corner $views/cfu_$corner.lib
 
