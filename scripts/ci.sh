@@ -49,6 +49,7 @@ step wzr_bench    signoff_step signoff/cfu_wzr.toml --only lock,design,bench,cov
 step g1066_source make g1066-source
 step g1066_bench  signoff_step signoff/cfu_g1066.toml --only lock,design,bench --out build/ci/signoff-g1066
 step g1066_seeds  make g1066-seeds
+step leakage_lock signoff_step signoff/cfu_leakage.toml --only lock --out build/ci/signoff-leakage
 step g933_place   make g933-place
 step g933_floorplan make g933-check-floorplan
 step g933_early   make g933-early

@@ -30,6 +30,7 @@ UNITS = [
 ]
 TOP_LEVEL = ("top level", "#000000")
 SLVT = ("SLVT cells", "#ff00ff", "_ASAP7_75t_SL")
+RVT = ("RVT cells", "_ASAP7_75t_R")
 CLOCK_TREE = ("clock tree", "#8c8c8c")
 
 MACRO_ROLES = [
@@ -321,7 +322,8 @@ die_box = pya.QRectF(left, top, die_width * scale, die_height * scale)
 bottom_of_die = top + die_height * scale
 legend_top = bottom_of_die + 110
 slvt_cells = [cell for cell in cells if cell[1].endswith(SLVT[2])]
-image_height = int(legend_top + 92 + (22 if slvt_cells else 0))
+rvt_cells = [cell for cell in cells if cell[1].endswith(RVT[1])]
+image_height = int(legend_top + 92 + (22 if slvt_cells else 0) + (22 if rvt_cells else 0))
 
 
 def to_image(x, y):
@@ -383,6 +385,12 @@ for key in colours:
 # SLVT cells over their unit's colour
 painter.setBrush(pya.QBrush(pya.QColor(SLVT[1])))
 for name, master, x, y, width, height in slvt_cells:
+    px, py = to_image(x, y + height)
+    painter.drawRect(pya.QRectF(px, py, width * scale, height * scale))
+
+# RVT cells pale, over their unit's colour
+painter.setBrush(pya.QBrush(pya.QColor(255, 255, 255, 150)))
+for name, master, x, y, width, height in rvt_cells:
     px, py = to_image(x, y + height)
     painter.drawRect(pya.QRectF(px, py, width * scale, height * scale))
 
@@ -555,6 +563,19 @@ if slvt_cells:
     painter.drawText(pya.QPointF(left + swatch + 6, y + swatch - 1),
                      f"{SLVT[0]}, drawn over their unit's colour: {len(slvt_cells)} of {len(cells)} cells ({share:.1f}%)")
 print(f"layout_overview: {len(slvt_cells)} SLVT cells marked")
+
+if rvt_cells:
+    y += 22
+    no_pen()
+    painter.setBrush(pya.QBrush(pya.QColor("#9467bd")))
+    painter.drawRect(pya.QRectF(left, y, swatch, swatch))
+    painter.setBrush(pya.QBrush(pya.QColor(255, 255, 255, 150)))
+    painter.drawRect(pya.QRectF(left, y, swatch, swatch))
+    painter.setPen(pya.QPen(text_colour))
+    share = 100.0 * len(rvt_cells) / len(cells)
+    painter.drawText(pya.QPointF(left + swatch + 6, y + swatch - 1),
+                     f"{RVT[0]}, drawn pale over their unit's colour: {len(rvt_cells)} of {len(cells)} cells ({share:.1f}%)")
+print(f"layout_overview: {len(rvt_cells)} RVT cells marked")
 
 painter.end()
 image.setText("Software", "scripts/layout_overview.py")
