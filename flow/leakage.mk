@@ -375,6 +375,15 @@ leakage-copy-release: leakage-views
 
 .PHONY: leakage-picture
 
-# The layout with its cells coloured by flavour
+# The layout with its SLVT cells marked and its RVT cells drawn pale. The
+# pictures are drawn here rather than by the back end's picture target,
+# whose rule for the final DEF would reach release 1.5's stages with this
+# release's settings.
 leakage-picture: leakage-finish
-	$(LEAKAGE_MAKE) picture PICTURE_NAME=cfu_leakage FINAL_DEF=$(LEAKAGE_RESULTS)/final.def BACKEND_REPORTS=$(LEAKAGE_REPORTS)
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LEAKAGE_RESULTS)/final.def PICTURE_FILE=doc/images/cfu_leakage_routed.png \
+	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LEAKAGE_REPORTS)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def_in=$(LEAKAGE_RESULTS)/final.def -rd png_out=doc/images/cfu_leakage_layout.png \
+	    -r scripts/layout_overview.py > $(LEAKAGE_REPORTS)/overview.log 2>&1 \
+	    || { tail -5 $(LEAKAGE_REPORTS)/overview.log; exit 1; }
+	grep -E '^layout_overview: (pins|wrote|[0-9]+ (SLVT|RVT))' $(LEAKAGE_REPORTS)/overview.log

@@ -86,6 +86,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# Bound from the candidates counted on release 1.5 before the stage: 10,027
+# SLVT and 33,288 LVT cells outside the kept list. Fillers are not counted.
+[[goal]]
+figure = "cells_resized"
+max    = 43315
+
 [[goal]]
 figure = "nets_rerouted"
 max    = 0
