@@ -700,3 +700,135 @@ release run of all six configurations.
      - Run 022: CI passed its 21 steps in 1,080 s on a clean clone of
        ``e11387f``, beside the release run, so release 1.2's placement,
        floorplan check and early run stay in CI.
+
+9 Release 1.6
+=============
+
+The plan of release 1.6, leakage recovery on release 1.5's routed layout
+(CFU specification, section 18), was reviewed by two reviewers, by reading
+the plan against the kit's libraries and layouts, release 1.5's database
+and Run 022. Run 023 is the stage and its sign-off on the working build,
+and Run 024 the release run of all seven configurations.
+
+.. list-table:: Findings on release 1.6
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The leakage budget did not add up. The chains hold 8,113 flops, not
+       9,113, the APB domain that the plan named first holds only 90 of
+       them (2 uW), the scan flop's cost was read from another flop, and a
+       third below 0.145 mW at TT is 0.097 mW, not 0.100 mW.
+     - High
+     - Every SLVT cell that the guards allow goes back. Leakage and the
+       candidates are counted by unit and flavour on release 1.5's
+       database before the stage, with the scan flop's measured cost, and
+       the estimate is stated again. The targets are 0.70 mW at SS and
+       0.097 mW at TT, and the leakage script fails against either
+       (section 18.5).
+     - Run 023: ``make leakage-count`` gives 1,049.8 uW at SS, 613 uW of
+       it in SLVT cells and 294 uW in registers, 43,315 candidates and
+       SDFHx1's cost of 28.9 and 8.2 ps. Among the leakage script's bad
+       inputs, release 1.5 fails with ``FAIL leakage_tt: 0.1445 mW exceeds
+       the target of 0.097 mW`` and ``FAIL leakage_ss: 1.0500 mW exceeds
+       the target of 0.70 mW``. Release 1.6 passes with 0.0310 and
+       0.2672 mW.
+   * - L2
+     - The mask list would fail a correct LVT to RVT swap. Eighteen cells
+       of the kit (AOI21xp5, BUFx10 and NAND2xp67 among them) carry
+       duplicate M1 pin labels in their LVT and SLVT layouts that the RVT
+       layout lacks, so the list would count M1 as changed.
+     - High
+     - Masks are judged by polygons. Label-only changes are reported
+       apart and allowed only where that layer's polygons are unchanged,
+       and M1 is not added to the allowed set (section 18.7).
+     - The script's tests pass a label-only M1 pin change with M1 not
+       allowed and fail a label with one M1 polygon, naming M1, on
+       release 1.3's GDS with release 1.4's options
+       (``make wzr-test-mask-list``) and on release 1.5's GDS with release
+       1.6's (``make leakage-test-checks``). Run 023: release 1.6's list
+       gives SLVT and LVT to order, M1 pin label-only, and passes.
+   * - L3
+     - Fillers would keep their old implant. Release 1.5 placed LVT and
+       SLVT fillers to match their neighbours, so a cell that returns to
+       LVT beside an SLVT filler leaves a one-site SLVT island, which the
+       kit's deck, checking only overlapping Vt layers, would pass.
+     - Medium
+     - A run of fillers takes its neighbours' flavour by the rule of
+       section 18.3, and the Vt regions narrower than 3 sites are counted
+       before and after.
+     - Run 023: 191,443 fillers in 29,243 runs changed flavour. The
+       master compare finds no filler run of a flavour that neither
+       neighbour has, before or after, and counts 10,390 Vt regions (311
+       narrow) in release 1.5 and 16,819 (419 narrow) in release 1.6. Its
+       test fails on a filler run of neither neighbour's flavour.
+   * - L4
+     - The guards were to be judged on the flow's parasitics, which read
+       FF hold at +10.7 ps on release 1.5 where sign-off read +8.3 ps. A
+       pass that stops at +12 ps at the port registers could leave them
+       under +10 ps at sign-off, and might swap nothing at ``db_qid[7]``.
+     - Medium
+     - Each pass is timed on sign-off's own extraction of release 1.5 at
+       each corner, which the swaps do not change, and confirmed by
+       sign-off's slack check on the pass's DEF. The stage keeps 1 ps in
+       hand for the difference between its timer and sign-off's (section
+       18.4).
+     - Run 023: ``signoff run signoff/cfu_leakage.toml --only slack`` on
+       each pass passes 36 of 36, with the figures below. Sign-off's
+       timing tables of each pass, compared end by end with release 1.5's
+       in both modes at SS and FF, leave no end under the lower of 10 ps
+       and its release 1.5 hold in func, or under 0 in shift.
+   * - L5
+     - Synchronizers would be the first RVT picks. Their stages run flop
+       to flop with about 780 ps of slack at SS on ``core_clk`` and
+       9.8 ns on ``apb_clk``, and a slower flop resolves metastability
+       more slowly, which no guard or sign-off check judges.
+     - Medium
+     - Every synchronizer stage and both reset synchronizers keep their
+       masters (section 18.2).
+     - Run 023: the master compare finds none of the 16 synchronizer
+       cells changed. Its test fails on a synchronizer stage swapped to
+       RVT (``u_apb.u_ack_sync.stage1$_DFF_P_``).
+   * - L6
+     - A resize bound taken from the stage's own count checks nothing. A
+       stage fault that swapped a clock buffer, a clock gate copy or a
+       spare would pass it, the clock report has 41 ps of room to 350 ps,
+       and only the spare map lists masters.
+     - Medium
+     - The bound, 43,315 resized cells, is set from the candidates counted
+       before the run. A master compare against release 1.5's DEF fails on
+       any change to the clock network, synchronizers, spares, ties or
+       taps, and on a filler run that breaks the rule of L3.
+     - Run 023: sign-off counted 39,883 cells resized (fillers are not
+       counted), and the bound joined the configuration after that run.
+       The master compare passes with 0 of 6,137 kept cells changed. Its
+       test (``scripts/test_master_compare.sh``) fails on a swapped clock
+       buffer, clock gate, spare, tie and tap, a moved or removed cell, a
+       master changed to another cell, an unparsed line and an unmarked
+       clock net, and passes release 1.5's DEF against itself and with one
+       logic cell swapped.
+
+Sign-off's slack on each pass, which covers L4, is given below. The input
+port column is the worst FF hold at an input port register.
+
+.. table:: Sign-off's slack on each pass, Run 023
+
+   ======================  ==========  ==========  ===============================
+   Pass                    Setup, SS   Hold, FF    Input port registers, FF hold
+   ======================  ==========  ==========  ===============================
+   Release 1.5 (Run 022)   +24.44 ps   +8.26 ps    +8.26 ps (``db_qid[7]``)
+   0 ports                 +24.44 ps   +10.22 ps   +12.32 ps (``db_value[7]``)
+   1 SLVT                  +16.01 ps   +10.22 ps   +12.16 ps (``tr_tag[2]``)
+   2 RVT, final            +15.90 ps   +11.08 ps   +18.78 ps (``tr_tag[3]``)
+   ======================  ==========  ==========  ===============================
+
+The worst setup end is ``u_arb.next[36]`` after pass 1 and
+``u_fetch.read_pointer_q`` after pass 2. The worst FF hold is at
+``u_parse.stage_cid[9]`` after passes 0 and 1 and at
+``u_qstate.burst[60]/SI`` after pass 2, and ``db_qid[7]`` keeps +19.18 ps
+on the final layout.

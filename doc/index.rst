@@ -9,7 +9,7 @@ CFU documents
 The command fetch unit is the NVMe submission-queue front end of one PCIe
 port of an enterprise SSD controller, built as one flat ASAP7 block at
 800 MHz (releases 1.0 and 1.1), at 933 MHz (releases 1.2 to 1.4) and at
-1066 MHz (release 1.5). Its documents are listed below.
+1066 MHz (releases 1.5 and 1.6). Its documents are listed below.
 
 .. table:: Documents
 

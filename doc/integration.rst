@@ -1313,3 +1313,132 @@ Its Liberty models hold the grade's timing at 0.937 ns and must not be
 mixed with another release's. Power is 63.5 mW at TT on the workload, of
 which the macros' assumed 5.34 mW each give 52.9 mW, and the static drop
 is 1.63% on VDD and 1.59% on VSS with release 1.2's bump map.
+
+14 Release 1.6
+==============
+
+Release 1.6 is release 1.5's routed layout with cells moved between the
+RVT, LVT and SLVT versions of the same cell to cut leakage (CFU
+specification, section 18). No cell moved, and every wire, via, pin and
+clock tree cell is release 1.5's, so what section 13 gives for release 1.5
+holds for release 1.6 apart from the figures and views below. The scan
+chains are release 1.5's, and release 1.5's spare map
+(``views/release-1.5/spare_map.txt``) stands, because no spare or tie cell
+changed. The figures are from Run 023, the stage and its full sign-off.
+
+14.1 Views
+----------
+
+Release 1.6 has views of its own, built from its final layout, with the
+mask list and the checksums of its final DEF, GDS, netlist, SPEFs and SDCs,
+which ``make leakage-check-release`` compares with a rebuild.
+
+.. table:: Views of release 1.6
+
+   =========================  ==================================================
+   Item                       Release 1.6
+   =========================  ==================================================
+   Final layout               release 1.5's final layout with masters swapped
+                              in place (Run 023)
+   Built and checked by       ``make leakage-views``
+   Build folder               ``build/leakage/views``
+   Committed LEF and Liberty  ``views/release-1.6``, with ``mask_list.txt``
+   Sign-off configuration     ``signoff/cfu_leakage.toml``
+   =========================  ==================================================
+
+The abstract equals release 1.5's byte for byte, so the chip floorplan is
+unchanged. The block's timing models are still ``cfu_ss.lib`` and
+``cfu_ff.lib``, and they hold the timing of the RVT cells inside them, so
+a top that times the block by its models loads nothing more. A top that
+times the block flat with its netlist must load the kit's RVT libraries
+beside the LVT and SLVT ones at every corner, because the netlist names
+cells and fillers of all three flavours. The Liberty models hold release
+1.6's timing and must not be mixed with release 1.5's.
+
+The hand-off SPEFs are sign-off's own extraction of the final layout, one
+set of RC rules for SS and FF as before. The flow's extraction, from which
+the other releases' SPEFs come, gives data nets 3 to 5% more capacitance.
+On the 14-stage path to ``u_stage.hold_cqid_q[7]`` it read -7.2 ps of
+setup at SS where sign-off reads +16.9 ps. A top that extracts the block
+again with another tool must expect a difference of that size on long
+paths, and judge the block's +15.9 ps of setup at SS with it in mind. With
+the hand-off SPEFs the SDC check reads a worst setup of +15.8 ps and a
+worst hold of +11.1 ps, and the timing models agree with flat timing within
+1 ps on the ports of section 9.3.
+
+14.2 Port timing
+----------------
+
+The table gives release 1.6's port slack at sign-off, beside release
+1.5's.
+
+.. table:: Port slack, func, Run 023 and Run 022
+
+   ==============================  ======================  ======================
+   Check                           Release 1.5             Release 1.6
+   ==============================  ======================  ======================
+   Output setup, SS, TT, FF        +78.7, +132.3,          +44.5, +113.3,
+                                   +163.0 ps               +151.7 ps
+   Output hold, SS, TT, FF         +76.5, +51.5,           +89.7, +59.1,
+                                   +36.5 ps                +41.3 ps
+   Input port registers, FF hold   +8.3 ps                 +18.8 ps
+                                   (``db_qid[7]``)         (``tr_tag[3]``)
+   Hold, FF, worst path            +8.3 ps                 +11.1 ps
+   ==============================  ======================  ======================
+
+The input port registers now keep at least +18.8 ps of hold at FF, and
+``db_qid[7]`` +19.2 ps, so a top that times the block flat keeps more of
+its margin at the ports than with release 1.5. The outputs' setup fell,
+to +44.5 ps at SS, because cells on output paths went to RVT within the
+room that the block's own 15 ps guard left.
+
+The clock tree kept its masters, and the swapped registers' clock pins
+moved its figures by 0.3 ps or less. The mean arrival of ``core_clk`` at
+SS is 265.5 ps (265.8 ps in release 1.5), the port registers stand within
+18.4 ps of it, the skew is 33.8 ps, the latest insertion 308.4 ps at SS
+and 189.4 ps at FF, and the worst clock slew 38.5 ps at TT. The chip
+balances its interface registers to the mean arrival above.
+
+14.3 Masks
+----------
+
+Only the SLVT and LVT implant layers (97/0 and 98/0) differ from release
+1.5. Every metal, via and base layer is release 1.5's polygon for polygon.
+M1 differs in pin texts alone, which eighteen cells of the kit carry in
+their LVT and SLVT layouts and not in their RVT ones. A chip that has
+taken release 1.5's GDS can therefore take release 1.6's with new SLVT
+and LVT implant masks and every other mask reused. The mask list is in
+``views/release-1.6/mask_list.txt``.
+
+14.4 Leakage and power
+----------------------
+
+The leakage of the standard cells fell to about a fifth of release 1.5's
+at TT and a quarter at SS, as below. The macros' leakage comes from their
+typical view and is an estimate.
+
+.. table:: Leakage and power, Run 023 and Run 022
+
+   =====================================  ==============  ==============
+   Figure                                 Release 1.5     Release 1.6
+   =====================================  ==============  ==============
+   Standard cells, TT, SS                 0.145, 1.050    0.031, 0.267
+                                          mW              mW
+   With the macros' typical view, TT, SS  1.30, 2.21 mW   1.19, 1.43 mW
+   Power, TT, workload                    63.46 mW        62.96 mW
+   Static drop, VDD                       1.63%           1.63%
+   =====================================  ==============  ==============
+
+14.5 Not checked
+----------------
+
+The items of section 10 stay open for release 1.6 as for the earlier
+releases, and two more apply to it.
+
+- The kit gives SS only at 100 C. At 0.63 V a higher-Vt cell can be slower
+  cold than hot, so no slow cold corner could be timed, and no figure
+  here covers one.
+- The kit's DRC deck forbids only overlapping Vt layers and has no implant
+  width or spacing rule. Release 1.6 has 419 Vt regions narrower than 3
+  sites (0.162 um), against 311 in release 1.5. They pass here, and a
+  production deck would judge them.

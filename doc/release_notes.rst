@@ -37,12 +37,97 @@ cells in the layout alone, and release 1.4's change is a second patch on
 release 1.1's patched copy (``eco/wzr/``), made in the layout from spare
 cells in the metal layers alone. Release 1.5 builds release 1.4's patched
 copy unchanged, with a testbench patch of its own (``eco/g1066/``) that
-sets the run allowances as time.
+sets the run allowances as time. Release 1.6 builds no RTL of its own. It
+changes cell masters in release 1.5's layout.
 
-1 Release 1.5
+1 Release 1.6
 =============
 
 1.1 Change
+----------
+
+Release 1.6 recovers the leakage of the 1066 MHz grade on release 1.5's
+routed layout. Cells move between the RVT, LVT and SLVT versions of the
+same cell, which differ only in their Vt marker layer, so placement,
+wires, pins and the clock tree are release 1.5's and only the SLVT and LVT
+implant masks change. Function, RTL, testbench, period and port budgets
+are release 1.5's. The change is given in CFU specification, section 18,
+and the hard-block data in the integration notes, section 14.
+
+The stage (``make leakage-gds``) runs on release 1.5's final database in
+``build/leakage`` once that database matches release 1.5's released
+checksums. It keeps the masters of the clock network, the synchronizers,
+the spare cells and their ties and the taps. A first pass takes the cells
+on the input ports' FF hold paths to RVT, a second returns SLVT cells to
+LVT and a third takes LVT cells to RVT. Each pass keeps +15 ps of setup
+at SS and +10 ps of hold at every endpoint, or release 1.5's figure where
+that is lower, and +12 ps of FF hold at the input port registers, judged
+on sign-off's own extraction of release 1.5. Fillers then take the flavour of their neighbours. Release 1.6 is
+signed off with ``signoff/cfu_leakage.toml``, which freezes release 1.5's
+placement, pins, clock tree, logic and every metal and via layer and
+bounds the resized cells by the 43,315 candidates counted before the
+stage. Its views are in ``views/release-1.6/`` (abstract equal to release
+1.5's, Liberty at SS and FF with the RVT cells inside, one SDC per mode,
+the mask list and the checksums of the final DEF, GDS, netlist, both SPEFs
+and both SDCs, which ``make leakage-check-release`` compares with a
+rebuild). Its SPEFs are sign-off's extraction of the final layout.
+
+1.2 Sign-off
+------------
+
+The full sign-off of the final layout on the working build (Run 023, in
+the run records) passed 30 checks, with antenna, levels and faults not
+applicable. Its ``record`` check failed only because the sign-off record
+had no ``cfu_leakage`` row yet, which the release run's record writes.
+``frozen`` passed 23 of 23 items with no cell added, removed or moved, no
+net rerouted and 39,883 cells resized, fillers not counted. Sign-off's
+slack check passed 36 of 36 on each pass of the stage. Every own script
+passed on the final layout, and CI passed its 22 steps in 918 s on a clean
+clone of ``e60f3f5``.
+
+1.3 Closed in this release
+--------------------------
+
+- Leakage of the standard cells: 0.0310 mW at TT and 0.2672 mW at SS,
+  within the targets of 0.097 and 0.70 mW (release 1.5: 0.1445 and
+  1.0500 mW). SLVT holds 1,332 cells (2.99%), LVT 8,869 and RVT 34,407.
+  This closes release 1.5's open item on leakage.
+- FF hold at the input port registers: at least +18.8 ps, and +19.2 ps at
+  ``db_qid[7]`` (release 1.5: +8.3 ps).
+- Setup +15.9, +89.2 and +126.9 ps at SS, TT and FF, hold +29.9, +20.4 and
+  +11.1 ps, shift setup +5.09 ns at SS. Output setup +44.5 ps at SS.
+- Clock: mean arrival 265.5 ps at SS, port registers within 18.4 ps of
+  it, latest insertion 308.4 ps at SS and 189.4 ps at FF, worst clock
+  slew 38.5 ps at TT.
+- Power 62.96 mW at TT on the workload, static drop 1.63% on VDD.
+- The mask list judges masks by polygons and reports label-only changes
+  apart. Against release 1.5 it gives SLVT and LVT to order and the M1
+  pin texts of eighteen kit cells as label-only.
+- The master compare finds none of the 6,137 kept cells changed, 39,883
+  cells and 191,443 fillers swapped, and no filler run of a flavour that
+  neither neighbour has.
+- Unchanged from release 1.5: hold buffers (2,702), utilization (53.91%),
+  spare map, scan chain table, bench (7.5385 cycles per command), coverage
+  and mutants. The project's equivalence check gives EQUIVALENT.
+- The views take sign-off's extraction, on which the hand-off SDC check
+  reads +15.8 ps of setup and +11.1 ps of hold.
+
+1.4 Open
+--------
+
+- The kit gives SS only at 100 C, so no slow cold corner was timed, and
+  higher-Vt cells can be slower cold at 0.63 V.
+- The kit's DRC deck has no implant width or spacing rule. Vt regions
+  narrower than 3 sites rose from 311 to 419, and a production deck would
+  judge them.
+- The flow's own extraction gives data nets 3 to 5% more capacitance
+  than sign-off's, and the views of the earlier releases still take it.
+- The open items of release 1.5 stand, but its leakage.
+
+2 Release 1.5
+=============
+
+2.1 Change
 ----------
 
 Release 1.5 is commit ``6fdfb4b``. It is the 1066 MHz speed grade of
@@ -69,7 +154,7 @@ with ``signoff/cfu_g1066.toml``. Its views are in ``views/release-1.5/``
 checksums of the final DEF, GDS, netlist, both SPEFs and both SDCs, which
 ``make g1066-check-release`` compares with a rebuild).
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Release 1.5 is signed off (Run 022: release 1.5, in the run records). On a
@@ -85,7 +170,7 @@ through buffers (``009701a``, ``ca35884``), and on the release run's layout
 from a clone of ``6fdfb4b`` it gives EQUIVALENT. ``signoff run
 signoff/cfu_g1066.toml --release`` on ``6fdfb4b`` gives SIGNOFF PASS with 31 checks passed and nothing open (16 minutes). Its first start, beside the release run's three last sign-offs, was killed by the kernel for memory, and it ran again alone.
 
-1.3 Closed in this release
+2.3 Closed in this release
 --------------------------
 
 - Setup at 0.937 ns: +24.4 ps at SS, +91.5 ps at TT and +127.3 ps at FF,
@@ -108,7 +193,7 @@ signoff/cfu_g1066.toml --release`` on ``6fdfb4b`` gives SIGNOFF PASS with 31 che
 - CI adds the grade's lock, design, bench and seeds, and its flow through
   placement with the floorplan check and the early sign-off run.
 
-1.4 Open
+2.4 Open
 --------
 
 - Leakage of the standard cells is 2.2 times release 1.4's at TT, for 22.5%
@@ -121,10 +206,10 @@ signoff/cfu_g1066.toml --release`` on ``6fdfb4b`` gives SIGNOFF PASS with 31 che
 - The open items of release 1.4 stand, but the bench banner and the random
   test's allowance, which release 1.5's bench patch mends for the grade.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.4 is commit ``825b133``. It adds ``CTRL`` bit 1, ``WZ_REJECT``,
@@ -158,7 +243,7 @@ and FF and one SDC per mode), with four further files:
 - The checksums of the final DEF, GDS, netlist, both SPEFs and both SDCs,
   which ``make wzr-check-release`` compares with a rebuild.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 1.4 is signed off (Run 020: release 1.4, in the run records). On a
@@ -175,7 +260,7 @@ same clone, moved to ``825b133``, whose changes are documents and the record
 of the figures, then gives SIGNOFF PASS with 31 checks passed and nothing
 open (16 minutes).
 
-2.3 Closed in this release
+3.3 Closed in this release
 --------------------------
 
 - ``CTRL.WZ_REJECT`` in the RTL (``eco/wzr/rtl.patch``) and in the
@@ -201,7 +286,7 @@ open (16 minutes).
 - CI adds the bench, coverage and mutants of release 1.4's patched copy
   and the lock check of ``signoff/cfu_wzr.toml``.
 
-2.4 Open
+3.4 Open
 --------
 
 - The bench allows twelve runs, so ``+test=wz_reject +seed=2`` takes the
@@ -213,10 +298,10 @@ open (16 minutes).
 - The open items of release 1.3 stand, apart from the spare flop that
   release 1.4 now chains.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.3 is commit ``c678760``. It is release 1.2's routed
@@ -243,7 +328,7 @@ mode), with two further files:
 - The checksums of the final DEF, GDS, netlist, both SPEFs and both SDCs,
   which ``make spare-check-release`` compares with a rebuild.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.3 is signed off (Run 018: release 1.3, in the run records). On a
@@ -256,7 +341,7 @@ checksums. ``signoff run signoff/cfu_spare.toml --release`` on the same
 clone, moved to ``c678760``, whose changes are documents and the record of the
 figures, then gives SIGNOFF PASS with 31 checks passed and nothing open (16 minutes).
 
-3.3 Closed in this release
+4.3 Closed in this release
 --------------------------
 
 - The spare plan. Release 1.2's core is divided into 20 um tiles, and every
@@ -286,7 +371,7 @@ figures, then gives SIGNOFF PASS with 31 checks passed and nothing open (16 minu
   ``make spare-map``.
 - CI adds the lock check of ``signoff/cfu_spare.toml``.
 
-3.4 Open
+4.4 Open
 --------
 
 - Seven of the 43 groups, in the northeast, join leaves 30 to 75 um away,
@@ -298,10 +383,10 @@ figures, then gives SIGNOFF PASS with 31 checks passed and nothing open (16 minu
 - The bench's banner, the SRAM estimates and the other open items of
   release 1.2 stand.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.2 is commit ``d4c60e0``. It is the 933 MHz speed grade of release
@@ -336,7 +421,7 @@ check the microarchitecture, and release 1.2 gives 7.5397 at 1.07 ns
 per command, about 106 million commands per second, as release 1.1 does
 (CFU specification, section 14.3).
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.2 is signed off (Run 016: release 1.2, in the run records). On a
@@ -362,7 +447,7 @@ own script passed on all three layouts.
 with 31 passed and nothing open. The committed SDCs and checksums of
 release 1.2 (``79bd3dc``) were then checked against the same build.
 
-4.3 Closed in this release
+5.3 Closed in this release
 --------------------------
 
 - The library set, the cell LEF list and the constraint files are flow and
@@ -390,7 +475,7 @@ release 1.2 (``79bd3dc``) were then checked against the same build.
 - CI adds the grade's lock check, its flow through placement, its floorplan
   check and its early sign-off check.
 
-4.4 Open
+5.4 Open
 --------
 
 The bench's banner prints ``core period 1.250 ns`` in the grade's runs,
@@ -400,12 +485,12 @@ clock block reads the argument. Sign-off's own clock line reads
 estimates, as in release 1.1. At release the GDS had no checksum, because
 it held the time it was written. Its content was held by the final DEF's
 checksum and sign-off's checks of the GDS against the database, and the
-checksum was added in release 1.3 (section 1.3).
+checksum was added in release 1.3 (section 4.3).
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.1 is commit ``1fd650d``. It adds write protection of namespaces.
@@ -420,7 +505,7 @@ The change went into release 1.0's routed layout as ECO ``nswp``. Release
 are patches under ``eco/nswp/`` that make applies to a copy, and the ECO is
 a scripted stage (``flow/nswp_eco.tcl``) on release 1.0's final database.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Release 1.1 is signed off (Run 012: release 1.1, in the run records). On a
@@ -431,7 +516,7 @@ release 1.1 (SIGNOFF PASS, 30 passed, ``signoff/cfu_nswp.toml``), and every
 own script passed on both layouts. ``signoff run signoff/cfu_nswp.toml
 --release`` then gives SIGNOFF PASS with nothing open.
 
-5.3 ECO size
+6.3 ECO size
 ------------
 
 The size of the ECO, from sign-off's ``frozen`` check against release
@@ -449,7 +534,7 @@ The size of the ECO, from sign-off's ``frozen`` check against release
    Nets rerouted     at most 100  31
    ================  ===========  ======================================
 
-5.4 Closed in this release
+6.4 Closed in this release
 --------------------------
 
 - The patch was found by comparing the patched and released synthesized
@@ -474,17 +559,17 @@ The size of the ECO, from sign-off's ``frozen`` check against release
   abstract's pins equal release 1.0's, and all reserved M6 and M7 tracks
   are free.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Content
+7.1 Content
 -----------
 
 Release 1.0 is commit ``994a302``, the block at 800 MHz with all three
 manufacturability rules in force. Its RTL is the frozen RTL of commit
 ``7d4a025``.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Release 1.0 is signed off (Run 010: release 1.0, in the run records). On a
@@ -494,7 +579,7 @@ FF, and every own script passes on the same layout. ``signoff run
 signoff/cfu.toml --release`` then gives SIGNOFF PASS with nothing open
 (30 passed). The layout equals that of Run 009 byte for byte.
 
-6.3 Closed in this release
+7.3 Closed in this release
 --------------------------
 
 - The outline is frozen at 233.28 x 155.52 um in the floorplan and held by

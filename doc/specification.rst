@@ -212,8 +212,9 @@ built release 1.0, each named where it is given. Those of release 1.1 come
 from its sign-off run (Run 011: ECO nswp) and are given in section 13.
 The later releases are given in sections of their own: the 933 MHz grade
 (release 1.2, section 14), its spare cells (release 1.3, section 15), the
-Write Zeroes refusal (release 1.4, section 16) and the 1066 MHz grade
-(release 1.5, section 17).
+Write Zeroes refusal (release 1.4, section 16), the 1066 MHz grade
+(release 1.5, section 17) and its leakage recovery (release 1.6, section
+18).
 
 2 State loop
 ============
@@ -2739,3 +2740,467 @@ it equal to the grade's RTL with scan held off, the idle spare and tie cells
 left out, and each clock gate copy merged into its gate once its clock,
 enable and test enable trace through buffers to the gate's own; without
 the merge its solver left the copies unpaired and gave no answer.
+
+18 Release 1.6, leakage recovery of the 1066 MHz grade
+======================================================
+
+18.1 Change
+-----------
+
+Release 1.5 closed at 0.937 ns with 10,027 of its 44,608 cells at SLVT
+(22.5%). Setup repair swapped a cell to SLVT wherever a path failed during
+the flow and never took a swap back once later stages had made room, so
+the standard cells leak 0.145 mW at TT and 1.050 mW at SS, 2.2 and 1.8
+times release 1.4's (section 17.8). Release 1.6 recovers that leakage on
+release 1.5's routed layout by moving cells between the RVT, LVT and SLVT
+versions of the same cell. In the ASAP7 library the three versions of a
+cell have the same outline, pins and drawn shapes apart from the Vt marker
+layer (SLVT on 97/0, LVT on 98/0, none for RVT), so the change reaches the
+Vt implant masks and nothing else. RVT is the kit's third flavour. It
+needs no mask of its own, and section 9.6 limits only the SLVT share.
+
+Function, RTL, testbench, goals and the grade's locked limits are release
+1.5's, and no patch is added. Every cell stays in its place, and every
+wire, via, pin and the clock tree are kept. The change is an ECO on release
+1.5's final database in ``build/leakage``, which starts only once release
+1.5's rebuilt final DEF and GDS match their released checksums, so release
+1.5 stays buildable as it was released.
+
+.. table:: What release 1.6 changes
+
+   ======================  ==============================  ==================================
+   Item                    Release 1.5                     Release 1.6
+   ======================  ==============================  ==================================
+   Layout                  new layout at 937 ps with 44    release 1.5's, every cell in its
+                           spare groups                    place and every wire kept
+   Libraries               LVT, SLVT for setup repair      RVT, LVT and SLVT
+   Masks                   all, new layout                 SLVT and LVT implant only
+   Leakage target          none                            0.70 mW at SS, 0.097 mW at TT,
+                                                           standard cells
+   Sign-off configuration  ``signoff/cfu_g1066.toml``      ``signoff/cfu_leakage.toml``
+   Build folder            ``build/g1066``                 ``build/leakage``
+   Views                   ``views/release-1.5``           ``views/release-1.6``
+   ======================  ==============================  ==================================
+
+The targets are a third below release 1.5's leakage, and the leakage
+script fails when either is exceeded.
+
+18.2 Kept cells
+---------------
+
+The cells below keep their masters. The master compare writes the kept
+list from release 1.5's final DEF, the stage reads it, and the same compare
+fails on the final layout if any kept cell has changed.
+
+.. table:: Cells that keep their masters, Run 023
+
+   ===================  ======  =================================================
+   Class                Cells   Reason
+   ===================  ======  =================================================
+   Clock network        661     The tree's latency, skew and macro leads were
+                                balanced with these masters. The 578 buffers and
+                                inverters and 83 clock gates include the root
+                                buffers and the copies of fetch's gates.
+   Synchronizers        16      A slower flop resolves metastability more
+                                slowly, and no guard or sign-off check judges
+                                that. The 12 flops of the four crossing and two
+                                reset synchronizers and the reset synchronizers'
+                                four bypass cells are kept.
+   Spare cells          572     Release 1.5's spare map, which lists masters,
+                                stays valid.
+   Spare ties           44      As the spare cells.
+   Taps and end caps    4,844   They leak nothing.
+   Total                6,137
+   ===================  ======  =================================================
+
+The synchronizer stages run flop to flop with about 780 ps of slack at SS
+on ``core_clk`` and about 9.8 ns on ``apb_clk``, so a swap in order of
+slack would take them first. A clock gate at RVT delays every register
+behind it. In a trial run whose kept list had lost the clock gates with
+escaped names, one of u_stage's ICGx5 entry gates went to RVT, added 5.9 ps
+to its registers' clock and left 7.25 ps of FF hold at an SI pin (Run 023).
+The list is read as plain text since.
+
+18.3 Swap rule and order
+------------------------
+
+A swap replaces a cell's master by the same cell in another flavour, for
+example ``NAND2x1_ASAP7_75t_SL`` by ``NAND2x1_ASAP7_75t_L``. The stage
+(``make leakage-gds``) swaps in three passes on the routed database, each a
+scripted, repeatable step, and sets the fillers last.
+
+.. table:: Passes
+
+   ========  ======  ================================================  ==========
+   Pass      Corner  Candidates                                        Swap
+   ========  ======  ================================================  ==========
+   0 ports   FF      the cells of each input port's FF hold path       LVT or
+                     under 13 ps, from the port on, kept cells and     SLVT to
+                     the capturing register aside, clock and reset     RVT
+                     ports aside
+   1 SLVT    SS      every SLVT cell outside the kept list             SLVT to LVT
+   2 RVT     SS      every LVT cell outside the kept list, those       LVT to RVT
+                     that pass 1 returned included
+   ========  ======  ================================================  ==========
+
+Pass 0 takes the path's cells to RVT one at a time until its hold reaches
+13 ps. It runs first because the port budgets count from the registers'
+mean clock arrival, named by a reference pin, which moves by a few tenths
+of a picosecond as swaps change the load on the registers' clock pins. In
+a first run without pass 0, sign-off read 8.1 ps of FF hold at
+``db_qid[7]`` after pass 1, 0.15 ps under release 1.5's 8.26 ps, with no
+cell on that path changed. The reference had moved from
+``u_fetch.slot_used_q[1]`` to a u_qstate register 0.1 ps earlier. Pass 2
+takes the port paths' cells to RVT as well, so the final layout is the
+same either way.
+
+Passes 1 and 2 take their candidates in order of the worst setup slack
+through the cell, most slack first. Each swap is timed at once and taken
+back if any endpoint falls under the setup guard. After the pass, a net
+with a slew, capacitance or fanout violation has its swapped driver, or
+else its swapped loads, taken back, and the swapped cells of the worst
+hold path are taken back while that path stays under its hold guard. Pass
+2 does not try a cell whose worst path is already within 0.5 ps of the
+setup guard.
+
+FILLER and FILLERxp5 exist in all three flavours with the same outline.
+After the passes a run of abutting fillers takes its neighbours' flavour
+where the two agree, keeps its own where one neighbour has it, and
+otherwise takes the left neighbour's. No filler run is then left with an
+implant that neither of its neighbours has.
+
+18.4 Guards
+-----------
+
+The guards below hold after every pass, at every endpoint and in both
+modes. A swap that breaks one is taken back, and neither the period nor
+a guard is relaxed.
+
+.. table:: Guards of the swap
+
+   ===========================  ==============================================  ========
+   Guard                        Value                                           Corners
+   ===========================  ==============================================  ========
+   Setup, func                  +15 ps, or the end's release 1.5 slack where    SS
+                                lower (none is, release 1.5's worst being
+                                +24.4 ps)
+   Hold, func                   +10 ps, or the end's release 1.5 hold where     SS, FF
+                                lower
+   Input port registers' hold   +12 ps where the path has a cell to swap        FF
+                                (release 1.5: +8.3 ps at ``db_qid[7]``)
+   Shift, setup and hold        met                                             SS, FF
+   Slew, capacitance, fanout    within the limits                               SS
+   ===========================  ==============================================  ========
+
+The guards are judged on sign-off's own extraction of release 1.5 at SS, TT
+and FF, made by ``signoff run signoff/cfu_g1066.toml --only parasitics``.
+On release 1.5 the flow's extraction read FF hold 2.4 ps better than
+sign-off (+10.7 against +8.3 ps), enough to leave a port register under its
+guard at sign-off. The one extraction serves every pass because no wire
+changes. Sign-off's extraction of a swapped layout differs from release
+1.5's only in the driver cell names, with every value equal. Sign-off's
+slack check confirms each pass on its own DEF (CFU design review,
+section 9, L4).
+
+The stage's timer and sign-off read the same parasitics and still differ
+by up to about a picosecond on a path, in either direction. On release 1.5
+the stage read the worst setup path at +23.5 ps against sign-off's
++24.4 ps and the FF hold at ``db_qid[7]`` at +8.99 ps against +8.26 ps,
+and both read +28.0 ps of hold at SS. On the final layout the stage read
++16.00 ps of setup and sign-off +15.90 ps. The passes therefore keep 1 ps
+in hand, with a setup guard of 16 ps and a port hold aim of 13 ps, so that
+sign-off's figures stay on the right side of 15 and 12 ps.
+
+After each pass the stage checks every guard in both modes at SS and FF,
+each in a session of its own, and compares each end's hold with release
+1.5's where that was under 20 ps. A check that fails stops the stage.
+
+18.5 Count and estimate before the stage
+----------------------------------------
+
+Before the stage, ``make leakage-count`` timed release 1.5's final database
+on sign-off's SS parasitics and summed each cell's leakage at SS. The sum,
+1,049.8 uW, agrees with the power report's 1.050 mW (Run 023).
+
+.. table:: Leakage of release 1.5's standard cells at SS, Run 023
+
+   ================================  ========  =======  =========
+   Kind                              Flavour   Cells    Leakage
+   ================================  ========  =======  =========
+   Logic                             SLVT      9,662    523.8 uW
+   Logic                             LVT       25,552   200.0 uW
+   Registers (scan flops)            SLVT      365      89.4 uW
+   Registers (scan flops)            LVT       7,736    205.0 uW
+   Clock network                     LVT       661      25.5 uW
+   Spare cells                       LVT       572      5.9 uW
+   Spare ties                        LVT       44       0.0 uW
+   Synchronizers and reset bypass    LVT       16       0.3 uW
+   Taps and end caps                 LVT       4,844    0.0 uW
+   ================================  ========  =======  =========
+
+The candidates are the 43,315 cells outside the kept list, 10,027 SLVT and
+33,288 LVT, fillers aside. By unit the leakage at SS is spread as below.
+Top-level cells are those outside the units.
+
+.. table:: Leakage of release 1.5 at SS by unit, uW, Run 023
+
+   ================  =======  =======
+   Unit              SLVT     LVT
+   ================  =======  =======
+   u_qstate          382.36   68.90
+   Top-level cells   88.61    73.32
+   u_stage           68.59    170.77
+   u_arb             28.90    15.68
+   u_regs            16.45    20.36
+   u_ctx             12.83    23.66
+   u_split           4.43     10.64
+   u_fetch           3.75     15.91
+   u_apb             2.48     2.87
+   u_intake          2.46     8.31
+   u_parse           2.37     26.06
+   ================  =======  =======
+
+The kit's Liberty at SS (default state) gives the cost of each flavour for
+two common cells as below.
+
+.. table:: Kit figures at SS
+
+   ============================  ========  ========  ========
+   Figure                        RVT       LVT       SLVT
+   ============================  ========  ========  ========
+   INVx2 leakage                 1.4 nW    9.7 nW    61.4 nW
+   SDFHx1 leakage                3.7 nW    25.3 nW   161.6 nW
+   INVx2 delay at a middle load  28.7 ps   23.2 ps   19.6 ps
+   ============================  ========  ========  ========
+
+SLVT to LVT thus costs about 18% of a cell's delay and LVT to RVT about
+24%. From the kit's TT to SS ratios the plan estimated that the SLVT cells
+leak about 0.58 mW at SS and the 8,113 chained flops about 0.21 mW. The
+count gives 613 uW for the SLVT cells and 294 uW for the 8,101 registers
+outside the kept list, 89 uW of it in the 365 SLVT flops that the estimate
+left out. The LVT logic leaks 200 uW. The scan flop SDFHx1 going from LVT
+to RVT costs the paths that it launches 28.9 ps and the path that it
+captures 8.2 ps (medians over 7,421 flops at SS), against the 30 and 10 ps
+read from the kit's tables.
+
+Each swap was also made alone on release 1.5 against a 16 ps setup guard
+and taken back. All 10,027 SLVT cells pass as LVT, for an estimated 517 uW
+at SS, and 33,284 of the 33,288 LVT candidates pass as RVT, for about
+345 uW. The estimates scale each cell's own leakage by the ratio of the two
+flavours' Liberty leakage, averaged over the cell's states. Returning every
+SLVT cell would therefore save about 0.52 mW, which alone meets the SS
+target if the guards allow most of them, and RVT adds about 0.3 mW more.
+
+18.6 Results
+------------
+
+Run 023 ran the stage on four threads in 3 minutes 36 seconds for the
+passes, their checks, the fillers and the GDS, and signed off the final
+layout. The passes gave the figures below, read by the stage's timer on
+sign-off's parasitics.
+
+.. table:: Passes of the stage, Run 023
+
+   ===========  ===============  ==================  =========  =========  ==========
+   Pass         Cells swapped    Taken back          SS setup   FF hold    SS leakage
+   ===========  ===============  ==================  =========  =========  ==========
+   Release 1.5  .                .                   +23.48 ps  +8.99 ps   1.0495 mW
+   0 ports      33 to RVT on 27  none                +23.48 ps  +10.18 ps  1.0495 mW
+                ports
+   1 SLVT       8,694 to LVT     1,331 for setup,    +16.04 ps  +10.18 ps  0.6107 mW
+                                 1 for slew
+   2 RVT        34,374 to RVT    7,124 for setup,    +16.00 ps  +11.10 ps  0.2668 mW
+                                 452 not tried
+   ===========  ===============  ==================  =========  =========  ==========
+
+No swap was taken back for hold. The ports of pass 0 are ``db_qid``,
+``db_value`` and ``db_valid``, eight bits of ``axi_rdata`` between 215 and
+253, ``axi_rid[2]``, ``tr_tag[3]``, ``tr_tag[5]`` and ``tr_valid``, and
+none is left under 13 ps (``db_qid[7]`` +15.87 ps). Pass 2 took 7,450
+registers to RVT, 3,850 of them in u_stage, and 27,174 logic cells. The
+checks after every pass passed in both modes at SS and FF. In shift mode
+the setup at SS went from +5,233.9 ps after pass 0 to +5,088.1 ps after
+pass 2, and at FF from +5,560.3 ps to +5,522.5 ps.
+
+Against release 1.5's final DEF the master compare finds the changes
+below, first by kind and then by flavour with the fillers included. No
+cell was added, removed or moved, and none of the 6,137 kept cells
+changed.
+
+.. table:: Changes of master against release 1.5, Run 023
+
+   ==============  ==========
+   Change          Count
+   ==============  ==========
+   Registers       7,707
+   Logic cells     32,176
+   Fillers         191,443
+   LVT to RVT      184,566
+   SLVT to LVT     27,663
+   SLVT to RVT     19,097
+   Total           231,326
+   ==============  ==========
+
+The 191,443 fillers stand in 29,243 of the layout's 41,439 filler runs
+(501,010 fillers). The master compare finds no run of a flavour that
+neither neighbour has, before or after the stage. The leakage script gives
+the leakage by flavour below, beside release 1.5's count of section 18.5.
+
+.. table:: Leakage of the standard cells by flavour, Run 023
+
+   ========  ===============  ===============  ===============  ===============
+   Flavour   Release 1.5      Release 1.5 SS   Release 1.6      Release 1.6
+             cells                             cells            TT, SS
+   ========  ===============  ===============  ===============  ===============
+   RVT       0                0                34,407 (77.1%)   4.3, 59.1 uW
+   LVT       34,581           436.6 uW         8,869 (19.9%)    11.7, 115.5 uW
+   SLVT      10,027 (22.5%)   613.2 uW         1,332 (3.0%)     15.0, 92.6 uW
+   Total     44,608           1,049.8 uW       44,608           31.0, 267.2 uW
+   ========  ===============  ===============  ===============  ===============
+
+The leakage script then reads the totals against the targets as below.
+
+.. table:: Leakage of the standard cells against the targets, Run 023
+
+   =====================================  ============  ============  ============
+   Figure                                 Release 1.5   Release 1.6   Target
+   =====================================  ============  ============  ============
+   Standard cells, TT                     0.1445 mW     0.0310 mW     0.097 mW
+   Standard cells, SS                     1.0500 mW     0.2672 mW     0.70 mW
+   With the macros' typical view, TT, SS  1.30, 2.21    1.19, 1.43    none
+                                          mW            mW
+   =====================================  ============  ============  ============
+
+The other figures of release 1.6 are below, beside release 1.5's from Run
+022. Slack is the sign-off's, from the full sign-off of the final layout
+on the working build, and the other rows name the own script that gave
+them.
+
+.. table:: Release 1.6 against release 1.5, Run 023 and Run 022
+
+   ==============================  ====================  ====================  ===================
+   Figure                          Release 1.5           Release 1.6           Source
+   ==============================  ====================  ====================  ===================
+   Setup, func, SS, TT, FF         +24.4, +91.5,         +15.9, +89.2,         sign-off
+                                   +127.3 ps             +126.9 ps
+   Hold, func, SS, TT, FF          +28.0, +18.4,         +29.9, +20.4,         sign-off
+                                   +8.3 ps               +11.1 ps
+   Setup, shift, SS                +5.23 ns              +5.09 ns              sign-off
+   Input port registers, FF hold   +8.3 ps               +18.8 ps              sign-off's end
+                                   (``db_qid[7]``)       (``tr_tag[3]``)       table
+   Output setup, SS, TT, FF        +78.7, +132.3,        +44.5, +113.3,        sign-off
+                                   +163.0 ps             +151.7 ps
+   Output hold, SS, TT, FF         +76.5, +51.5,         +89.7, +59.1,         sign-off
+                                   +36.5 ps              +41.3 ps
+   Mean arrival, SS                265.8 ps              265.5 ps              sign-off
+   Skew, SS                        33.6 ps               33.8 ps               sign-off
+   Port registers from the mean    18.1 ps               18.4 ps               sign-off
+   Clock slew, TT, worst           38.9 ps               38.5 ps               sign-off
+   Insertion, latest, SS and FF    308.7, 189.6 ps       308.4, 189.4 ps       clock report
+   Skew, macros included, SS, FF   33.6, 24.8 ps         33.5, 24.8 ps         clock report
+   Cells, SLVT share               44,608, 22.48%        44,608, 2.99%         Vt count
+   Utilization, final              53.91%                53.91%                utilization
+   Hold buffers                    2,702                 2,702                 hold-buffer count
+   Vt regions, under 3 sites       10,390, 311           16,819, 419           master compare
+   Power, TT, workload             63.46 mW              62.96 mW              sign-off
+   Static drop, VDD                1.63%                 1.63%                 sign-off
+   Cycles per command, idle issue  7.5385, 8             7.5385, 8             bench
+   ==============================  ====================  ====================  ===================
+
+.. figure:: images/cfu_leakage_layout.png
+   :width: 100%
+
+   Release 1.6's layout with its 1,332 SLVT cells marked and its 34,407
+   RVT cells drawn pale over their unit's colour (``make leakage-picture``).
+
+The worst setup path at SS, +15.9 ps at sign-off, ends at
+``u_fetch.read_pointer_q``. The stage's timer read the final layout's
+worst setup at +16.00 ps, its guard. Hold rose at every corner, because the
+higher-Vt cells are slower. The input port registers keep at least
++18.8 ps of FF hold, at ``tr_tag[3]`` into ``u_ctx.next_tag[3]``, and
+``db_qid[7]`` now keeps +19.2 ps. The worst FF hold, +11.1 ps, is at
+``u_qstate.burst[60]/SI``. The outputs' setup fell, because cells on
+output paths went to RVT within the room above the 15 ps guard. Power at
+TT on the workload fell by 0.5 mW only, since the macros, at 52.94 mW, and
+switching dominate it.
+
+The swapped registers change the load on their clock pins slightly, and
+every clock figure moved by 0.3 ps or less. The clock report passes, with
+every macro's clock within its window. The hold buffers are release 1.5's
+by class, and the spare map and the scan chain table equal release 1.5's.
+The shift simulation passes through all eight chains, also with
+``apb_clk`` 2.5 ns late, the scan rules pass, and the four-state reset
+simulation leaves no control output unknown. The project's
+equivalence check, with the clock gate copies merged, finds the final
+netlist equal to the grade's RTL. Sign-off's ``equiv``, ``rtl``, ``lvs``,
+``drc`` and ``gatesim`` (24 of 24) pass, and its bench gives release 1.5's
+figures.
+
+18.7 Masks
+----------
+
+``scripts/mask_list.py`` compares release 1.5's GDS with release 1.6's
+layer by layer. It judges a layer by the merged polygons of the two files'
+XOR and reports texts found in one file only apart, as label-only, which
+is allowed only where that layer's polygons are unchanged. Only the SLVT
+and LVT drawing layers may change. The layers that differ are below.
+
+.. table:: Layers that differ from release 1.5, Run 023
+
+   ==============  ===========  ===========  ==============  =======
+   Layer           Release 1.5  Release 1.6  XOR polygons    Texts
+                   shapes       shapes
+   ==============  ===========  ===========  ==============  =======
+   SLVT, 97/0      55,574       8,813        1,600           0
+   LVT, 98/0       494,892      337,988      433             0
+   M1 pin, 19/251  1,269,261    1,265,751    0               3,510
+   ==============  ===========  ===========  ==============  =======
+
+Every other layer, metal, via, base and cell layers alike, is equal polygon
+for polygon. The masks to order are SLVT and LVT, and the list passes in
+83 s (``views/release-1.6/mask_list.txt``). The M1 pin texts come from
+eighteen cells of the kit (AOI21xp5, BUFx10 and NAND2xp67 among them),
+whose LVT and SLVT layouts carry duplicate M1 pin labels that the RVT
+layout lacks. A text is no mask shape, so M1 is neither ordered nor added
+to the allowed set.
+
+18.8 Views
+----------
+
+The views of release 1.6 are written from its final layout by ``make
+leakage-views`` and kept in ``views/release-1.6``, with the mask list and
+the checksums of the final DEF, GDS, netlist, SPEFs and SDCs, which ``make
+leakage-check-release`` compares with a rebuild. The abstract equals
+release 1.5's byte for byte (``make leakage-abstract``), since no pin,
+obstruction or outline changed. The views read the RVT libraries at every
+corner, and the Liberty models at SS and FF hold the RVT cells' timing
+inside them.
+
+The SPEFs of release 1.6 are sign-off's extraction of the final layout
+(``signoff run signoff/cfu_leakage.toml --only parasitics``), and the
+timing models are written from it. The flow's own extraction, which gives
+the views of the other releases, gives data nets 3 to 5% more capacitance
+than sign-off's. On release 1.6 it read -7.2 ps of setup at
+``u_stage.hold_cqid_q[7]``, the end of a 14-stage path, where sign-off
+reads +16.9 ps. Release 1.5's paths stood further from the limit, so there
+the difference did not show (+23.7 ps in the views against +24.4 ps at
+sign-off). With sign-off's extraction the hand-off SDC check reads a worst
+setup of +15.8 ps and a worst hold of +11.1 ps in its two-corner session,
+and the timing models agree with flat timing within 1 ps on the ports
+that CFU block integration, section 9.3, lists.
+
+18.9 Not covered
+----------------
+
+The items below are not covered by the stage or by its sign-off.
+
+- The kit gives SS only at 100 C. At 0.63 V a higher-Vt cell can be slower
+  cold than hot, and a slow cold corner cannot be timed, so no figure here
+  claims that the guards cover it.
+- Paths into and out of the macros rest on the typical-only SRAM view with
+  its 10% derate, so their slack is an estimate, as in every release.
+- The kit's DRC deck forbids only overlapping Vt layers and has no implant
+  width or spacing rule. Vt regions narrower than 3 sites (0.162 um) rose
+  from 311 of 10,390 in release 1.5 to 419 of 16,819. Among them are taps
+  and end caps, which keep LVT inside runs of RVT cells. They pass here,
+  and a production deck would judge them.

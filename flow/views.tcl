@@ -28,7 +28,7 @@ set_propagated_clock [all_clocks]
 
 # An ECO that changes no wire hands off sign-off's own extraction of its
 # layout (VIEW_PARASITICS, one SPEF a corner), so that the views time the
-# block as sign-off did. The flow's extraction read up to 23 ps worse on long
+# block as sign-off did. The flow's extraction read up to 24 ps worse on long
 # paths that a Vt swap had brought near its guard.
 if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) ne ""} {
     file copy -force $::env(VIEW_PARASITICS)/$upper.spef $views/cfu_$corner.spef
