@@ -316,11 +316,23 @@ leakage-check-mask-list:
 
 .PHONY: leakage-test-checks
 
-# The master compare on release 1.5 with each kept class spoiled, and the
-# mask list with release 1.6's options on release 1.5's GDS
+# The master compare on release 1.5 with each kept class spoiled, the mask
+# list with release 1.6's options on release 1.5's GDS, and the leakage
+# script, which must fail release 1.5 against release 1.6's targets
 leakage-test-checks: leakage-release-1.5
 	scripts/test_master_compare.sh $(LEAKAGE_START)/final.def
 	MASK_LIST_OPTIONS='$(LEAKAGE_MASK_OPTIONS)' PYTHON_EXE=$(PYTHON_EXE) scripts/test_mask_list.sh $(LEAKAGE_START)/final.gds
+	$(MAKE) --no-print-directory leakage-test-leakage
+
+.PHONY: leakage-test-leakage
+leakage-test-leakage:
+	@mkdir -p $(LEAKAGE_DIR)/test-leakage
+	@LEAKAGE_DEF=$(LEAKAGE_START)/final.def LEAKAGE_TARGETS='$(LEAKAGE_TARGETS)' LEAKAGE_TABLE=$(LEAKAGE_DIR)/test-leakage/leakage_table.rst \
+	    openroad -no_splash -exit scripts/leakage.tcl > $(LEAKAGE_DIR)/test-leakage/targets.txt 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  leakage_tt: ' $(LEAKAGE_DIR)/test-leakage/targets.txt \
+	        && grep -q '^FAIL  leakage_ss: ' $(LEAKAGE_DIR)/test-leakage/targets.txt; then \
+	    echo "caught  release 1.5 against the targets ($$(grep '^FAIL  leakage_ss' $(LEAKAGE_DIR)/test-leakage/targets.txt))"; \
+	else echo "MISSED  release 1.5 against the targets (exit $$status)"; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Sign-off of release 1.6
