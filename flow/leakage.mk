@@ -110,17 +110,20 @@ $(LEAKAGE_STAMPS)/2_rvt.sha: $(LEAKAGE_RESULTS)/1_slvt.checked FORCE
 	$(call leakage_stamp,$(LEAKAGE_RESULTS)/1_slvt.odb $(LEAKAGE_RC)/SS.spef $(LEAKAGE_KEPT) flow/leakage_pass.tcl $(LEAKAGE_COMMON),$(LEAKAGE_SETUP_GUARD) $(LEAKAGE_HOLD_GUARD))
 
 $(LEAKAGE_RESULTS)/0_ports.odb: $(LEAKAGE_STAMPS)/0_ports.sha
+	@mkdir -p $(LEAKAGE_RESULTS) $(LEAKAGE_REPORTS)
 	$(LEAKAGE_GUARDS) LEAKAGE_DB=$(LEAKAGE_START)/final.odb LEAKAGE_CORNER=FF LEAKAGE_MODE=func LEAKAGE_SPEF=$(LEAKAGE_RC)/FF.spef \
 	    LEAKAGE_PORT_MARGIN=$(LEAKAGE_PORT_MARGIN) $(LAYOUT) -log $(LEAKAGE_REPORTS)/0_ports.log flow/leakage_ports.tcl > /dev/null
 	tail -2 $(LEAKAGE_REPORTS)/0_ports.rpt
 
 $(LEAKAGE_RESULTS)/1_slvt.odb: $(LEAKAGE_STAMPS)/1_slvt.sha
+	@mkdir -p $(LEAKAGE_RESULTS) $(LEAKAGE_REPORTS)
 	$(LEAKAGE_GUARDS) LEAKAGE_DB=$(LEAKAGE_RESULTS)/0_ports.odb LEAKAGE_CORNER=SS LEAKAGE_MODE=func LEAKAGE_SPEF=$(LEAKAGE_RC)/SS.spef \
 	    LEAKAGE_SETUP_GUARD=$(LEAKAGE_SETUP_GUARD) LEAKAGE_PASS=1_slvt LEAKAGE_FROM=SL LEAKAGE_TO=L \
 	    $(LAYOUT) -log $(LEAKAGE_REPORTS)/1_slvt.log flow/leakage_pass.tcl > /dev/null
 	grep -E '^leakage: 1_slvt +[0-9]+ cells|start|end' $(LEAKAGE_REPORTS)/1_slvt.rpt
 
 $(LEAKAGE_RESULTS)/2_rvt.odb: $(LEAKAGE_STAMPS)/2_rvt.sha
+	@mkdir -p $(LEAKAGE_RESULTS) $(LEAKAGE_REPORTS)
 	$(LEAKAGE_GUARDS) LEAKAGE_DB=$(LEAKAGE_RESULTS)/1_slvt.odb LEAKAGE_CORNER=SS LEAKAGE_MODE=func LEAKAGE_SPEF=$(LEAKAGE_RC)/SS.spef \
 	    LEAKAGE_SETUP_GUARD=$(LEAKAGE_SETUP_GUARD) LEAKAGE_PASS=2_rvt LEAKAGE_FROM=L LEAKAGE_TO=R \
 	    $(LAYOUT) -log $(LEAKAGE_REPORTS)/2_rvt.log flow/leakage_pass.tcl > /dev/null
@@ -155,6 +158,7 @@ $(LEAKAGE_STAMPS)/gds.sha: $(LEAKAGE_RESULTS)/final.checked FORCE
 	$(call leakage_stamp,$(LEAKAGE_RESULTS)/final.def flow/stream_gds.py)
 
 $(LEAKAGE_RESULTS)/final.odb: $(LEAKAGE_STAMPS)/final.sha
+	@mkdir -p $(LEAKAGE_RESULTS) $(LEAKAGE_REPORTS)
 	FLOW_RESULTS=$(LEAKAGE_RESULTS) FLOW_REPORTS=$(LEAKAGE_REPORTS) LEAKAGE_DB=$(LEAKAGE_RESULTS)/2_rvt.odb \
 	    $(LAYOUT) -log $(LEAKAGE_REPORTS)/finish.log flow/leakage_finish.tcl > /dev/null
 	cat $(LEAKAGE_REPORTS)/fillers.rpt
