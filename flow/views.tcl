@@ -29,9 +29,17 @@ set_propagated_clock [all_clocks]
 # An ECO that changes no wire hands off sign-off's own extraction of its
 # layout (VIEW_PARASITICS, one SPEF a corner), so that the views time the
 # block as sign-off did. The flow's extraction read up to 24 ps worse on long
-# paths that a Vt swap had brought near its guard.
+# paths that a Vt swap had brought near its guard. The copy takes a fixed
+# date line, so that a rebuild keeps its checksum.
 if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) ne ""} {
-    file copy -force $::env(VIEW_PARASITICS)/$upper.spef $views/cfu_$corner.spef
+    set source [open $::env(VIEW_PARASITICS)/$upper.spef]
+    set copy [open $views/cfu_$corner.spef w]
+    while {[gets $source line] >= 0} {
+        if {[string match {\*DATE *} $line]} { set line {*DATE "sign-off extraction of the final layout"} }
+        puts $copy $line
+    }
+    close $source
+    close $copy
 } else {
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
     write_spef $views/cfu_$corner.spef
