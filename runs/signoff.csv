@@ -47,6 +47,22 @@ cfu_g933,setup_slack_ns,0.044022
 cfu_g933,synth_cells,38721
 cfu_g933,timed_endpoints,35862
 cfu_g933,wire_length_um,466395
+cfu_leakage,bench_cycles_per_command,7.5385
+cfu_leakage,bench_idle_issue_cycles,8
+cfu_leakage,bench_reissue_gap_cycles,4
+cfu_leakage,cell_area_um2,6648.23
+cfu_leakage,core_area_um2,35777.6
+cfu_leakage,die_area_um2,36279.7
+cfu_leakage,excepted_endpoints,336
+cfu_leakage,exceptions,14
+cfu_leakage,hold_slack_ns,0.011084
+cfu_leakage,max_delays_ns,10.937
+cfu_leakage,period_ns,0.937
+cfu_leakage,power_mw,62.9568
+cfu_leakage,setup_slack_ns,0.015903
+cfu_leakage,synth_cells,38369
+cfu_leakage,timed_endpoints,35908
+cfu_leakage,wire_length_um,473896
 cfu_nswp,bench_cycles_per_command,7.5385
 cfu_nswp,bench_idle_issue_cycles,8
 cfu_nswp,bench_reissue_gap_cycles,10
