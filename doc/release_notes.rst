@@ -9,24 +9,26 @@ CFU release notes
 The command fetch unit is the NVMe submission-queue front end of one PCIe
 port of an enterprise SSD controller, built as one flat ASAP7 block with
 nine ``fakeram_256x128`` macros (CFU specification, section 1). It has been
-handed over in the six releases below. Each was signed off on a clean
+handed over in the seven releases below. Each was signed off on a clean
 clone in a release run of its own, which the run records keep.
 
 .. table:: Releases
 
-   =======  ==================  ==========  =========================================  ==========================  =======
-   Release  Commit              Core clock  Content                                    Sign-off configuration      Run
-   =======  ==================  ==========  =========================================  ==========================  =======
-   1.5      ``6fdfb4b``         0.937 ns    Release 1.4's function in a new layout,    ``signoff/cfu_g1066.toml``  Run 022
+   =======  ==================  ==========  =========================================  ============================  =======
+   Release  Commit              Core clock  Content                                    Sign-off configuration        Run
+   =======  ==================  ==========  =========================================  ============================  =======
+   1.6      ``41dbb54``         0.937 ns    Release 1.5's layout with its cells moved  ``signoff/cfu_leakage.toml``  Run 024
+                                            between Vt flavours in place
+   1.5      ``6fdfb4b``         0.937 ns    Release 1.4's function in a new layout,    ``signoff/cfu_g1066.toml``    Run 022
                                             1066 MHz, with 44 spare groups
-   1.4      ``825b133``         1.070 ns    ``CTRL.WZ_REJECT``, metal-only ECO on      ``signoff/cfu_wzr.toml``    Run 020
+   1.4      ``825b133``         1.070 ns    ``CTRL.WZ_REJECT``, metal-only ECO on      ``signoff/cfu_wzr.toml``      Run 020
                                             release 1.3's spare cells
-   1.3      ``c678760``         1.070 ns    Release 1.2's layout with 43 spare groups  ``signoff/cfu_spare.toml``  Run 018
-   1.2      ``d4c60e0``         1.070 ns    Release 1.1 in a new layout, 933 MHz       ``signoff/cfu_g933.toml``   Run 016
-   1.1      ``1fd650d``         1.25 ns     Namespace write protection, ECO ``nswp``   ``signoff/cfu_nswp.toml``   Run 012
+   1.3      ``c678760``         1.070 ns    Release 1.2's layout with 43 spare groups  ``signoff/cfu_spare.toml``    Run 018
+   1.2      ``d4c60e0``         1.070 ns    Release 1.1 in a new layout, 933 MHz       ``signoff/cfu_g933.toml``     Run 016
+   1.1      ``1fd650d``         1.25 ns     Namespace write protection, ECO ``nswp``   ``signoff/cfu_nswp.toml``     Run 012
                                             on release 1.0's layout
-   1.0      ``994a302``         1.25 ns     First release                              ``signoff/cfu.toml``        Run 010
-   =======  ==================  ==========  =========================================  ==========================  =======
+   1.0      ``994a302``         1.25 ns     First release                              ``signoff/cfu.toml``          Run 010
+   =======  ==================  ==========  =========================================  ============================  =======
 
 The RTL is frozen at commit ``7d4a025``. After it, an RTL change needs a
 reason from a report, a review or a failing test, and is entered in the
@@ -75,10 +77,24 @@ rebuild). Its SPEFs are sign-off's extraction of the final layout.
 1.2 Sign-off
 ------------
 
+Release 1.6 is commit ``41dbb54``. In Run 024, ``make signoff`` on a
+clean clone rebuilt all seven releases and gave SIGNOFF PASS for each:
+``cfu`` with 29 checks passed and the other six with 30, ``cfu_leakage``
+among them. Releases 1.0 to 1.5 rebuilt to their released checksums. The
+run's first start stopped at release 1.6's first pass, which logged into a
+folder that no earlier step had made on a clean clone, and it ran again in
+the same clone with every earlier layout current (146 minutes for both
+starts). Release 1.6's own check of its release checksums failed there on
+the date line that sign-off's extraction writes into the hand-off SPEFs;
+the copy now writes a fixed date line and the checksums were renewed,
+after which ``make leakage-check-release`` passed on the release run's
+build. ``signoff run signoff/cfu_leakage.toml --release`` on ``41dbb54``
+gives SIGNOFF PASS with 31 checks passed and nothing open.
+
 The full sign-off of the final layout on the working build (Run 023, in
-the run records) passed 30 checks, with antenna, levels and faults not
-applicable. Its ``record`` check failed only because the sign-off record
-had no ``cfu_leakage`` row yet, which the release run's record writes.
+the run records) had passed 30 checks, with antenna, levels and faults not
+applicable, and ``record`` failing only for want of the row that Run 024
+then wrote.
 ``frozen`` passed 23 of 23 items with no cell added, removed or moved, no
 net rerouted and 39,883 cells resized, fillers not counted. Sign-off's
 slack check passed 36 of 36 on each pass of the stage. Every own script

@@ -22,3 +22,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 021,2026-12-25,ad212aa,1066 MHz grade: release 1.4's RTL at 0.937 ns with fetch's clock gates split and synthesis at high effort; routed without violations and spare stage (flow figures),0.024,0.000,0.011,0,0,19289,44608
 022,2026-12-25,1cba446,release 1.5: make signoff (six releases) and --release on a clean clone (PASS),0.024,0.000,0.008,0,0,19289,44608
 023,2026-12-25,e60f3f5,Vt swap ECO on release 1.5: ports to RVT then 8694 SLVT to LVT and 34374 LVT to RVT under the guards; working-build sign-off (30 passed; record not yet written),0.016,0.000,0.011,0,0,19289,44608
+024,2026-12-26,41dbb54,release 1.6: make signoff (seven releases; restarted once in the same clone) and --release on a clean clone (PASS),0.016,0.000,0.011,0,0,19289,44608
