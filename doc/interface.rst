@@ -193,7 +193,7 @@ no formed burst of it waits in fetch, and no tracker entry holds a burst of
 it. Until then ``DELETE_STATUS.PENDING`` is 1 with the queue's number. Bursts
 of a deleted queue that are still in flight are delivered to parse in order.
 One delete may be pending at a time. A second delete while one is pending is
-refused.
+refused, and so is a delete of a queue that is not valid.
 
 3.6 Orderly stop
 ----------------
@@ -309,10 +309,12 @@ scrubbing, and for one cycle when a context write has waited one cycle.
 ===========
 
 All registers are 32 bits wide at word addresses and live in the core domain.
-Every APB access crosses to the core through a four-phase handshake, so an
-access takes about 10 APB cycles. An access while the core is in reset or
-scrubbing, or to an address not listed, ends with ``apb_pslverr`` 1, writes
-nothing and reads 0. Bits not listed read 0 and ignore writes.
+Every APB access crosses to the core through a four-phase handshake. A
+register access takes 7 APB cycles, the setup cycle and six more, and a queue
+operation 8 or more. An access while the core is in reset or scrubbing, or to
+an address not listed, ends with ``apb_pslverr`` 1, writes nothing and reads
+0. Bits not listed read 0 and ignore writes. A write to a read-only register
+is ignored and a read of ``NS_CMD`` returns 0, both with ``apb_pslverr`` 0.
 
 .. table:: Register map
 
@@ -338,7 +340,7 @@ nothing and reads 0. Bits not listed read 0 and ignore writes.
    04Ch    QUEUE_CMD            RW    0000_0000h   9:0 queue, 17:16 op (1 create, 2 delete, 3 read), 24 REFUSED (read only)
    050h    QUEUE_HEAD_TAIL      RO    0000_0000h   11:0 head, 27:16 tail, 28 valid, 29 listed, 30 failed
    054h    QUEUE_LINK           RO    0000_0000h   9:0 link, 11:10 class, 23:12 size_m1
-   058h    DELETE_STATUS        RO    0000_0000h   9:0 queue, 31 PENDING
+   058h    DELETE_STATUS        RO    0000_0000h   9:0 queue of the last accepted delete, 31 PENDING
    080h    NS_SIZE_LO           RW    0000_0000h   31:0 NSZE bits 31:0
    084h    NS_SIZE_HI           RW    0000_0000h   31:0 NSZE bits 63:32
    088h    NS_FUNCTIONS         RW    0000_0000h   31:0 attached functions, bit f for function f
@@ -367,10 +369,16 @@ Register behaviour:
   ignores bit 10 and stores it as zero.
 * ``ECC_INJECT`` flips bit A and bit B (0 to 127) of the next queue word
   written to any bank, when their enables are set; the enables then clear.
-  One flipped bit is corrected on the next read of that word, written back,
-  counted and logged with ``IRQ_STATUS.ECC_CORRECTED``. Two give a fatal error:
-  fetching stops, ``STATUS.FATAL`` and ``IRQ_STATUS.ECC_FATAL`` are set and the
-  log names the queue. Only a core reset clears it.
+  With bit A equal to bit B and both enables set, the bit is flipped twice and
+  the word is written unchanged. One flipped bit is corrected on the next read
+  of that word, written back, counted and logged with
+  ``IRQ_STATUS.ECC_CORRECTED``. Two give a fatal error: ``STATUS.FATAL`` and
+  ``IRQ_STATUS.ECC_FATAL`` are set and the log names the queue. Only a core
+  reset clears it. No burst is formed after a fatal error. Bursts formed
+  before it are still issued and their commands delivered, and doorbells are
+  still taken.
+* An event in the cycle in which a write clears its ``IRQ_STATUS`` bit leaves
+  the bit set.
 * ``apb_irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are
   both set, a few cycles after the event.
 * A write to ``ARB_WEIGHT`` takes effect when each class's credit is next
@@ -443,6 +451,10 @@ copied address and data, but is not acknowledged, so software treats an
 access cut by an APB reset as of unknown effect. After an APB reset alone, an
 access in the first cycle after the reset completes normally, and no access
 from before the reset is completed by it.
+
+``apb_clk`` may stop between APB accesses. ``apb_rst_n`` must be applied only
+while the clock runs, and ``apb_irq`` follows the interrupt level only while
+the clock runs.
 
 7.3 Modes
 ---------

@@ -895,9 +895,9 @@ through a two-flop synchronizer.
   after it sees their true levels. The interrupt synchronizer is cleared by
   the APB reset.
 
-A register access takes 7 APB cycles, the setup cycle and six more, the
-last with PREADY. A queue operation takes 8 or more, and ends within 64 core
-cycles of its request reaching the core.
+The lengths of a register access and of a queue operation, and the bound on
+a queue operation in core cycles, are given in CFU ports, registers and
+ordering, section 5.
 
 8.4 Orderly stop
 ----------------
