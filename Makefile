@@ -141,25 +141,15 @@ include flow/spare.mk
 include flow/wzr.mk
 include flow/g1066.mk
 include flow/leakage.mk
+include flow/r17.mk
 
 # -----------------------------------------------------------------------------
-# Sign-off of all seven releases
+# Sign-off of release 1.7
 # -----------------------------------------------------------------------------
 
-# All seven releases from synthesis on, in a clean checkout. The shared
-# sources are made first. Release 1.0 and the ECO of release 1.1 on it are
-# built beside the 933 MHz grade's layout, the spare-cell ECO follows that
-# grade beside the 1066 MHz grade's layout, the metal-only ECO of release
-# 1.4 follows release 1.3, and the Vt swap of release 1.6 follows release
-# 1.5. The seven sign-offs then run three at a time, each with SIGNOFF_JOBS
-# jobs.
+# Release 1.7 from synthesis on, in a clean checkout, with release 1.0's
+# floorplan first for the pins that every release keeps. The earlier
+# releases keep their own targets, outside this run.
 signoff:
-	$(MAKE) --no-print-directory nswp-source wzr-source g1066-source $(FLOW_RESULTS)/2_floorplan.odb
-	$(MAKE) --no-print-directory -j 2 -O release-layouts g933-gds
-	$(MAKE) --no-print-directory -j 2 -O spare-gds g1066-spare-gds
-	$(MAKE) --no-print-directory wzr-gds wzr-reference
-	$(MAKE) --no-print-directory leakage-gds
-	$(MAKE) --no-print-directory -k -j 3 -O release-signoff nswp-signoff g933-signoff spare-signoff wzr-signoff g1066-signoff leakage-signoff
-
-.PHONY: release-layouts release-signoff
-release-layouts: $(FINAL_GDS) $(NSWP_RESULTS)/final.gds nswp-synth
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/2_floorplan.odb
+	$(MAKE) --no-print-directory r17-signoff

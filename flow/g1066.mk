@@ -11,6 +11,9 @@ G1066_DIR      := build/g1066
 G1066_SRC      := $(G1066_DIR)/src
 G1066_DESIGN   := design_g1066.json
 G1066_PATCHES  := $(sort $(wildcard eco/g1066/*.patch))
+G1066_TOML     := signoff/cfu_g1066.toml
+G1066_RELEASE  := 1.5
+G1066_VIEWS    := views/release-$(G1066_RELEASE)
 G1066_RESULTS  := $(G1066_DIR)/backend/results
 G1066_REPORTS  := $(G1066_DIR)/backend/reports
 G1066_PINS     := $(FLOW_RESULTS)/2_floorplan.def
@@ -19,7 +22,7 @@ G1066_SETTINGS := DESIGN=$(G1066_DESIGN) FLOW_DIR=$(G1066_DIR)/flow BACKEND_DIR=
                   VT_SET='LVT SLVT' \
                   CELL_LEFS='asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef' \
                   FUNC_SDC=constraints/cfu_g1066_func.sdc SHIFT_SDC=constraints/cfu_g1066_shift.sdc \
-                  SDC='$(G1066_SDC)' FLOW_SETTINGS=flow/g1066.tcl PIN_SOURCE=$(G1066_PINS) VIEW_COMMITTED=views/release-1.5
+                  SDC='$(G1066_SDC)' FLOW_SETTINGS=flow/g1066.tcl PIN_SOURCE=$(G1066_PINS) VIEW_COMMITTED=$(G1066_VIEWS)
 G1066_MAKE     := $(MAKE) --no-print-directory $(G1066_SETTINGS)
 
 .PHONY: g1066-source g1066-synth g1066-place g1066-check-floorplan g1066-early g1066-cts g1066-route g1066-eco \
@@ -44,7 +47,7 @@ $(G1066_SRC)/patched.sha: wzr-source FORCE
 
 # The grade's bench: lock, design and the 12 runs at 0.937 ns
 g1066-bench: g1066-source
-	signoff run signoff/cfu_g1066.toml --only lock,design,bench --out $(G1066_DIR)/bench
+	signoff run $(G1066_TOML) --only lock,design,bench --out $(G1066_DIR)/bench
 
 # Seeds 1 to 80 of the random test at 0.937 ns
 g1066-seeds: g1066-source
@@ -64,7 +67,12 @@ g1066-check-floorplan: g1066-place
 	$(G1066_MAKE) check-floorplan
 
 g1066-early: g1066-place
-	signoff run signoff/cfu_g1066.toml --early $(G1066_DIR)/flow/placed.def --out $(G1066_DIR)/early
+	signoff run $(G1066_TOML) --early $(G1066_DIR)/flow/placed.def --out $(G1066_DIR)/early
+
+# The placed netlist against the grade's RTL, scan held off
+.PHONY: g1066-place-equivalence
+g1066-place-equivalence: g1066-place
+	$(G1066_MAKE) equivalence
 
 # -----------------------------------------------------------------------------
 # Spare cells
@@ -137,17 +145,17 @@ $(G1066_SPARE_RESULTS)/final.gds: $(G1066_SPARE_STAMPS)/gds.sha
 # Hand-off views of release 1.5
 # -----------------------------------------------------------------------------
 
-G1066_VIEWS := VIEW_DIR=$(G1066_SPARE)/views VIEW_DEF=$(G1066_SPARE_RESULTS)/final.def VIEW_GDS=$(G1066_SPARE_RESULTS)/final.gds \
-               VIEW_COMMITTED=views/release-1.5 BACKEND_REPORTS=$(G1066_SPARE_REPORTS)
+G1066_VIEW_SETTINGS := VIEW_DIR=$(G1066_SPARE)/views VIEW_DEF=$(G1066_SPARE_RESULTS)/final.def VIEW_GDS=$(G1066_SPARE_RESULTS)/final.gds \
+                       VIEW_COMMITTED=$(G1066_VIEWS) BACKEND_REPORTS=$(G1066_SPARE_REPORTS)
 
 .PHONY: g1066-views g1066-copy-views g1066-test-views
 
 g1066-views: g1066-spare-gds
-	$(G1066_MAKE) views $(G1066_VIEWS)
+	$(G1066_MAKE) views $(G1066_VIEW_SETTINGS)
 g1066-test-views: g1066-spare-gds
-	$(G1066_MAKE) test-views $(G1066_VIEWS)
+	$(G1066_MAKE) test-views $(G1066_VIEW_SETTINGS)
 g1066-copy-views: g1066-spare-gds
-	$(G1066_MAKE) copy-views $(G1066_VIEWS)
+	$(G1066_MAKE) copy-views $(G1066_VIEW_SETTINGS)
 
 # -----------------------------------------------------------------------------
 # Own scripts on the final layout
@@ -187,8 +195,8 @@ g1066-check-hold-report:
 # The groups as the final database holds them, for a later metal-only change
 g1066-check-map:
 	python3 scripts/spare_map.py $(G1066_SPARE_RESULTS)/final.def --plan $(G1066_SPARE_PLAN) --out $(G1066_SPARE)/spare_map.txt
-	cmp -s $(G1066_SPARE)/spare_map.txt views/release-1.5/spare_map.txt || \
-	    { echo "g1066-map: views/release-1.5/spare_map.txt differs from the rebuilt map"; exit 1; }
+	cmp -s $(G1066_SPARE)/spare_map.txt $(G1066_VIEWS)/spare_map.txt || \
+	    { echo "g1066-map: $(G1066_VIEWS)/spare_map.txt differs from the rebuilt map"; exit 1; }
 
 # The final netlist without its spare and tie cells, all idle, against the
 # grade's RTL, scan held off, with fetch's gate copies paired
@@ -220,7 +228,7 @@ g1066-signoff: g1066-spare-gds
 	@mkdir -p $(G1066_DIR)/signoff
 	status=0; \
 	$(MAKE) --no-print-directory g1066-views || status=1; \
-	signoff run signoff/cfu_g1066.toml --out $(G1066_DIR)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(G1066_TOML) --out $(G1066_DIR)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory g1066-layout-checks || status=1; \
 	$(MAKE) --no-print-directory g1066-map || status=1; \
 	$(MAKE) --no-print-directory g1066-equivalence || status=1; \
@@ -239,24 +247,24 @@ G1066_VIEW_DIR := $(G1066_SPARE)/views
 G1066_RELEASED := $(G1066_SPARE_RESULTS)/final.def $(G1066_SPARE_RESULTS)/final.gds $(G1066_VIEW_DIR)/cfu.v \
                   $(G1066_VIEW_DIR)/cfu_ss.spef $(G1066_VIEW_DIR)/cfu_ff.spef \
                   $(G1066_VIEW_DIR)/sdc/cfu_func.sdc $(G1066_VIEW_DIR)/sdc/cfu_shift.sdc
-G1066_SUMS     ?= views/release-1.5/release-1.5.sha256
+G1066_SUMS     ?= $(G1066_VIEWS)/release-$(G1066_RELEASE).sha256
 
 .PHONY: g1066-check-release g1066-copy-release
 
 g1066-check-release: g1066-views
-	@{ for file in $(G1066_RELEASED); do sha256sum $$file | sed "s# .*#  $$(basename $$file)#"; done; } > $(G1066_DIR)/release-1.5.check
-	@cmp -s $(G1066_DIR)/release-1.5.check $(G1066_SUMS) || { echo "g1066-check-release: the rebuild differs from release 1.5:"; \
-	    diff $(G1066_DIR)/release-1.5.check $(G1066_SUMS); exit 1; }
-	@for mode in func shift; do cmp -s $(G1066_VIEW_DIR)/sdc/cfu_$$mode.sdc views/release-1.5/cfu_$$mode.sdc || \
-	    { echo "g1066-check-release: views/release-1.5/cfu_$$mode.sdc differs from the rebuilt one"; exit 1; }; done
-	@echo "g1066-check-release: final DEF, GDS, netlist, SPEF and SDC of release 1.5 as released"
+	@{ for file in $(G1066_RELEASED); do sha256sum $$file | sed "s# .*#  $$(basename $$file)#"; done; } > $(G1066_DIR)/release.check
+	@cmp -s $(G1066_DIR)/release.check $(G1066_SUMS) || { echo "g1066-check-release: the rebuild differs from release $(G1066_RELEASE):"; \
+	    diff $(G1066_DIR)/release.check $(G1066_SUMS); exit 1; }
+	@for mode in func shift; do cmp -s $(G1066_VIEW_DIR)/sdc/cfu_$$mode.sdc $(G1066_VIEWS)/cfu_$$mode.sdc || \
+	    { echo "g1066-check-release: $(G1066_VIEWS)/cfu_$$mode.sdc differs from the rebuilt one"; exit 1; }; done
+	@echo "g1066-check-release: final DEF, GDS, netlist, SPEF and SDC of release $(G1066_RELEASE) as released"
 
 # Writes the checksums, the SDCs and the spare map, after a release run
 g1066-copy-release: g1066-views
-	@mkdir -p views/release-1.5
+	@mkdir -p $(G1066_VIEWS)
 	@{ for file in $(G1066_RELEASED); do sha256sum $$file | sed "s# .*#  $$(basename $$file)#"; done; } > $(G1066_SUMS)
-	cp $(G1066_VIEW_DIR)/sdc/cfu_func.sdc $(G1066_VIEW_DIR)/sdc/cfu_shift.sdc views/release-1.5/
-	python3 scripts/spare_map.py $(G1066_SPARE_RESULTS)/final.def --plan $(G1066_SPARE_PLAN) --out views/release-1.5/spare_map.txt
+	cp $(G1066_VIEW_DIR)/sdc/cfu_func.sdc $(G1066_VIEW_DIR)/sdc/cfu_shift.sdc $(G1066_VIEWS)/
+	python3 scripts/spare_map.py $(G1066_SPARE_RESULTS)/final.def --plan $(G1066_SPARE_PLAN) --out $(G1066_VIEWS)/spare_map.txt
 
 # -----------------------------------------------------------------------------
 # Gap

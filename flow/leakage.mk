@@ -7,6 +7,9 @@
 # under the guards, then the fillers beside swapped cells. No cell moves and
 # no wire changes, so release 1.5's sign-off parasitics time every pass.
 LEAKAGE_DIR      := build/leakage
+LEAKAGE_RELEASE  := 1.6
+LEAKAGE_VIEWS    := views/release-$(LEAKAGE_RELEASE)
+LEAKAGE_TOML     := signoff/cfu_leakage.toml
 LEAKAGE_RESULTS  := $(LEAKAGE_DIR)/results
 LEAKAGE_REPORTS  := $(LEAKAGE_DIR)/reports
 LEAKAGE_STAMPS   := $(LEAKAGE_DIR)/stamps
@@ -14,7 +17,7 @@ LEAKAGE_START    := $(G1066_SPARE_RESULTS)
 LEAKAGE_RC       := $(LEAKAGE_DIR)/start-rc/parasitics
 LEAKAGE_KEPT     := $(LEAKAGE_DIR)/kept.txt
 LEAKAGE_THREADS  := 4
-LEAKAGE_SETTINGS := $(subst views/release-1.5,views/release-1.6,$(subst VT_SET='LVT SLVT',VT_SET='LVT SLVT RVT',\
+LEAKAGE_SETTINGS := $(subst VIEW_COMMITTED=$(G1066_VIEWS),VIEW_COMMITTED=$(LEAKAGE_VIEWS),$(subst VT_SET='LVT SLVT',VT_SET='LVT SLVT RVT',\
                     $(subst CELL_LEFS='asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef',\
                     CELL_LEFS='asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef',$(G1066_SETTINGS))))
 LEAKAGE_MAKE     := $(MAKE) --no-print-directory $(LEAKAGE_SETTINGS)
@@ -45,7 +48,11 @@ endef
 
 # Release 1.5's rebuilt final DEF and GDS must match its released
 # checksums before the swaps start from its database. The views and the rest
-# are checked in release 1.5's own sign-off.
+# are checked in release 1.5's own sign-off. A start without released
+# checksums names its own check.
+LEAKAGE_START_CHECK := leakage-release-1.5
+LEAKAGE_START_RUN   := signoff run $(G1066_TOML) --only parasitics
+
 leakage-release-1.5: g1066-spare-gds
 	@for file in final.def final.gds; do \
 	    sum=$$(sha256sum $(LEAKAGE_START)/$$file | cut -d' ' -f1); \
@@ -53,15 +60,15 @@ leakage-release-1.5: g1066-spare-gds
 	done
 	@echo "leakage: release 1.5's final DEF and GDS as released"
 
-leakage-start: leakage-release-1.5
+leakage-start: $(LEAKAGE_START_CHECK)
 	$(MAKE) --no-print-directory $(LEAKAGE_RC)/SS.spef $(LEAKAGE_KEPT)
 
 $(LEAKAGE_STAMPS)/start.sha: FORCE
-	$(call leakage_stamp,$(LEAKAGE_START)/final.def signoff/cfu_g1066.toml signoff/cfu_g1066.limits.toml)
+	$(call leakage_stamp,$(LEAKAGE_START)/final.def $(G1066_TOML) signoff/cfu_g1066.limits.toml,$(LEAKAGE_START_RUN))
 
 # Sign-off's own extraction of release 1.5, at SS, TT and FF
 $(LEAKAGE_RC)/SS.spef: $(LEAKAGE_STAMPS)/start.sha
-	signoff run signoff/cfu_g1066.toml --only parasitics --out $(LEAKAGE_DIR)/start-rc -j 4
+	$(LEAKAGE_START_RUN) --out $(LEAKAGE_DIR)/start-rc -j 4
 	@for corner in SS TT FF; do test -s $(LEAKAGE_RC)/$$corner.spef || { echo "leakage: no $$corner parasitics"; exit 1; }; done
 
 # Cells whose masters stay: the clock network, synchronizers, spares, ties
@@ -180,7 +187,7 @@ leakage-slack-1_slvt: leakage-slvt
 leakage-slack-2_rvt: leakage-rvt
 leakage-slack-final: leakage-finish
 leakage-slack-0_ports leakage-slack-1_slvt leakage-slack-2_rvt leakage-slack-final:
-	signoff run signoff/cfu_leakage.toml --only slack -D stage=$(patsubst leakage-slack-%,%,$@) \
+	signoff run $(LEAKAGE_TOML) --only slack -D stage=$(patsubst leakage-slack-%,%,$@) \
 	    --out $(LEAKAGE_DIR)/$(patsubst leakage-%,%,$@) -j 4
 
 # The stage's sessions run at a pinned thread count, so that they repeat.
@@ -194,8 +201,8 @@ $(LEAKAGE_RESULTS)/%.checked: THREADS = $(LEAKAGE_THREADS)
 
 # The hand-off SPEF is sign-off's extraction of the final layout.
 LEAKAGE_FINAL_RC := $(LEAKAGE_DIR)/final-rc/parasitics
-LEAKAGE_VIEWS    := VIEW_DIR=$(LEAKAGE_DIR)/views VIEW_DEF=$(LEAKAGE_RESULTS)/final.def VIEW_GDS=$(LEAKAGE_RESULTS)/final.gds \
-                    VIEW_COMMITTED=views/release-1.6 BACKEND_REPORTS=$(LEAKAGE_REPORTS) VIEW_PARASITICS=$(LEAKAGE_FINAL_RC)
+LEAKAGE_VIEW_SETTINGS := VIEW_DIR=$(LEAKAGE_DIR)/views VIEW_DEF=$(LEAKAGE_RESULTS)/final.def VIEW_GDS=$(LEAKAGE_RESULTS)/final.gds \
+                    VIEW_COMMITTED=$(LEAKAGE_VIEWS) BACKEND_REPORTS=$(LEAKAGE_REPORTS) VIEW_PARASITICS=$(LEAKAGE_FINAL_RC)
 
 .PHONY: leakage-views leakage-copy-views leakage-abstract leakage-final-rc
 
@@ -203,20 +210,22 @@ leakage-final-rc: leakage-gds
 	$(MAKE) --no-print-directory $(LEAKAGE_FINAL_RC)/SS.spef
 
 $(LEAKAGE_STAMPS)/final-rc.sha: FORCE
-	$(call leakage_stamp,$(LEAKAGE_RESULTS)/final.def signoff/cfu_leakage.toml signoff/cfu_g1066.limits.toml)
+	$(call leakage_stamp,$(LEAKAGE_RESULTS)/final.def $(LEAKAGE_TOML) signoff/cfu_g1066.limits.toml)
 
 $(LEAKAGE_FINAL_RC)/SS.spef: $(LEAKAGE_STAMPS)/final-rc.sha
-	signoff run signoff/cfu_leakage.toml --only parasitics --out $(LEAKAGE_DIR)/final-rc -j 4
+	signoff run $(LEAKAGE_TOML) --only parasitics --out $(LEAKAGE_DIR)/final-rc -j 4
 	@for corner in SS FF; do test -s $(LEAKAGE_FINAL_RC)/$$corner.spef || { echo "leakage: no $$corner parasitics"; exit 1; }; done
 
 leakage-views: leakage-final-rc
-	$(LEAKAGE_MAKE) views $(LEAKAGE_VIEWS)
-	$(MAKE) --no-print-directory leakage-abstract
+	$(LEAKAGE_MAKE) views $(LEAKAGE_VIEW_SETTINGS)
+	$(if $(LEAKAGE_ABSTRACT),$(MAKE) --no-print-directory $(LEAKAGE_ABSTRACT))
 leakage-copy-views: leakage-final-rc
-	$(LEAKAGE_MAKE) copy-views $(LEAKAGE_VIEWS)
+	$(LEAKAGE_MAKE) copy-views $(LEAKAGE_VIEW_SETTINGS)
 
 # The swap changes no pin, obstruction or outline, so the abstract must be
 # release 1.5's byte for byte.
+LEAKAGE_ABSTRACT := leakage-abstract
+
 leakage-abstract:
 	cmp $(LEAKAGE_DIR)/views/cfu.lef views/release-1.5/cfu.lef
 	cmp views/release-1.6/cfu.lef views/release-1.5/cfu.lef
@@ -264,7 +273,7 @@ leakage-check-hold-report:
 # The spare groups as release 1.5 left them, masters included
 leakage-check-map:
 	python3 scripts/spare_map.py $(LEAKAGE_RESULTS)/final.def --plan $(G1066_SPARE_PLAN) --out $(LEAKAGE_DIR)/spare_map.txt
-	cmp -s $(LEAKAGE_DIR)/spare_map.txt views/release-1.5/spare_map.txt || \
+	cmp -s $(LEAKAGE_DIR)/spare_map.txt $(G1066_VIEWS)/spare_map.txt || \
 	    { echo "leakage-map: the spare map differs from release 1.5's"; exit 1; }
 	@echo "leakage-map: the spare map equals release 1.5's"
 
@@ -311,8 +320,8 @@ LEAKAGE_MASK_OPTIONS := --allowed SLVT LVT --name 31/0=REGIONS
 leakage-check-mask-list:
 	$(PYTHON_EXE) scripts/mask_list.py $(LEAKAGE_START)/final.gds $(LEAKAGE_RESULTS)/final.gds \
 	    $(LEAKAGE_MASK_OPTIONS) --out $(LEAKAGE_DIR)/mask_list.txt
-	cmp -s $(LEAKAGE_DIR)/mask_list.txt views/release-1.6/mask_list.txt || \
-	    { echo "leakage-mask-list: views/release-1.6/mask_list.txt differs from the rebuilt list"; exit 1; }
+	cmp -s $(LEAKAGE_DIR)/mask_list.txt $(LEAKAGE_VIEWS)/mask_list.txt || \
+	    { echo "leakage-mask-list: $(LEAKAGE_VIEWS)/mask_list.txt differs from the rebuilt list"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Bad inputs
@@ -346,7 +355,7 @@ leakage-signoff: leakage-gds
 	@mkdir -p $(LEAKAGE_DIR)/signoff
 	status=0; \
 	$(MAKE) --no-print-directory leakage-views || status=1; \
-	signoff run signoff/cfu_leakage.toml --out $(LEAKAGE_DIR)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(LEAKAGE_TOML) --out $(LEAKAGE_DIR)/signoff -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory leakage-layout-checks || status=1; \
 	$(MAKE) --no-print-directory leakage-map || status=1; \
 	$(MAKE) --no-print-directory leakage-masters || status=1; \
@@ -365,25 +374,25 @@ LEAKAGE_VIEW_DIR := $(LEAKAGE_DIR)/views
 LEAKAGE_RELEASED := $(LEAKAGE_RESULTS)/final.def $(LEAKAGE_RESULTS)/final.gds $(LEAKAGE_VIEW_DIR)/cfu.v \
                     $(LEAKAGE_VIEW_DIR)/cfu_ss.spef $(LEAKAGE_VIEW_DIR)/cfu_ff.spef \
                     $(LEAKAGE_VIEW_DIR)/sdc/cfu_func.sdc $(LEAKAGE_VIEW_DIR)/sdc/cfu_shift.sdc
-LEAKAGE_SUMS     ?= views/release-1.6/release-1.6.sha256
+LEAKAGE_SUMS     ?= $(LEAKAGE_VIEWS)/release-$(LEAKAGE_RELEASE).sha256
 
 .PHONY: leakage-check-release leakage-copy-release
 
 leakage-check-release: leakage-views
-	@{ for file in $(LEAKAGE_RELEASED); do sha256sum $$file | sed "s# .*#  $$(basename $$file)#"; done; } > $(LEAKAGE_DIR)/release-1.6.check
-	@cmp -s $(LEAKAGE_DIR)/release-1.6.check $(LEAKAGE_SUMS) || { echo "leakage-check-release: the rebuild differs from release 1.6:"; \
-	    diff $(LEAKAGE_DIR)/release-1.6.check $(LEAKAGE_SUMS); exit 1; }
-	@for mode in func shift; do cmp -s $(LEAKAGE_VIEW_DIR)/sdc/cfu_$$mode.sdc views/release-1.6/cfu_$$mode.sdc || \
-	    { echo "leakage-check-release: views/release-1.6/cfu_$$mode.sdc differs from the rebuilt one"; exit 1; }; done
-	@echo "leakage-check-release: final DEF, GDS, netlist, SPEF and SDC of release 1.6 as released"
+	@{ for file in $(LEAKAGE_RELEASED); do sha256sum $$file | sed "s# .*#  $$(basename $$file)#"; done; } > $(LEAKAGE_DIR)/release.check
+	@cmp -s $(LEAKAGE_DIR)/release.check $(LEAKAGE_SUMS) || { echo "leakage-check-release: the rebuild differs from release $(LEAKAGE_RELEASE):"; \
+	    diff $(LEAKAGE_DIR)/release.check $(LEAKAGE_SUMS); exit 1; }
+	@for mode in func shift; do cmp -s $(LEAKAGE_VIEW_DIR)/sdc/cfu_$$mode.sdc $(LEAKAGE_VIEWS)/cfu_$$mode.sdc || \
+	    { echo "leakage-check-release: $(LEAKAGE_VIEWS)/cfu_$$mode.sdc differs from the rebuilt one"; exit 1; }; done
+	@echo "leakage-check-release: final DEF, GDS, netlist, SPEF and SDC of release $(LEAKAGE_RELEASE) as released"
 
 # Writes the checksums, the SDCs and the mask list, after a release run
 leakage-copy-release: leakage-views
-	@mkdir -p views/release-1.6
+	@mkdir -p $(LEAKAGE_VIEWS)
 	@{ for file in $(LEAKAGE_RELEASED); do sha256sum $$file | sed "s# .*#  $$(basename $$file)#"; done; } > $(LEAKAGE_SUMS)
-	cp $(LEAKAGE_VIEW_DIR)/sdc/cfu_func.sdc $(LEAKAGE_VIEW_DIR)/sdc/cfu_shift.sdc views/release-1.6/
+	cp $(LEAKAGE_VIEW_DIR)/sdc/cfu_func.sdc $(LEAKAGE_VIEW_DIR)/sdc/cfu_shift.sdc $(LEAKAGE_VIEWS)/
 	$(PYTHON_EXE) scripts/mask_list.py $(LEAKAGE_START)/final.gds $(LEAKAGE_RESULTS)/final.gds \
-	    $(LEAKAGE_MASK_OPTIONS) --out views/release-1.6/mask_list.txt
+	    $(LEAKAGE_MASK_OPTIONS) --out $(LEAKAGE_VIEWS)/mask_list.txt
 
 # -----------------------------------------------------------------------------
 # Picture

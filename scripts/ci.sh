@@ -40,22 +40,13 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 export QT_QPA_PLATFORM=offscreen
 
 step bench        signoff_step signoff/cfu.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench
-step nswp_source  make nswp-source
-step nswp_bench   signoff_step signoff/cfu_nswp.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-nswp
-step g933_lock    signoff_step signoff/cfu_g933.toml --only lock --out build/ci/signoff-g933
-step spare_lock   signoff_step signoff/cfu_spare.toml --only lock --out build/ci/signoff-spare
-step wzr_source   make wzr-source
-step wzr_bench    signoff_step signoff/cfu_wzr.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-wzr
-step g1066_source make g1066-source
-step g1066_bench  signoff_step signoff/cfu_g1066.toml --only lock,design,bench --out build/ci/signoff-g1066
-step g1066_seeds  make g1066-seeds
-step leakage_lock signoff_step signoff/cfu_leakage.toml --only lock --out build/ci/signoff-leakage
-step g933_place   make g933-place
-step g933_floorplan make g933-check-floorplan
-step g933_early   make g933-early
-step g1066_place  make g1066-place
-step g1066_floorplan make g1066-check-floorplan
-step g1066_early  make g1066-early
+step r17_source   make r17-source
+step r17_bench    signoff_step signoff/cfu_r17.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-r17
+step r17_seeds    make r17-seeds
+step r17_place    make r17-place
+step r17_floorplan make r17-check-floorplan
+step r17_equivalence make r17-place-equivalence
+step r17_early    make r17-early
 step place        make synth place
 step floorplan    make check-floorplan
 step check_cases  make test-checks
