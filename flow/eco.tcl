@@ -94,7 +94,11 @@ foreach inst [$block getInsts] {
 }
 
 # Each round repairs on extracted wires, moves only new and resized cells,
-# and reroutes the nets whose pins changed.
+# and reroutes the nets whose pins changed. A build may keep hold buffers
+# off paths with less setup slack than a margin of its own.
+set hold_setup_options {}
+if {[setting hold_setup_margin {}] ne ""} { set hold_setup_options [list -setup_margin [setting hold_setup_margin {}]] }
+
 set rounds 0
 while {([missed] || $retuned) && $rounds < 2} {
     incr rounds
@@ -107,7 +111,7 @@ while {([missed] || $retuned) && $rounds < 2} {
     remove_fillers
     global_route -start_incremental
     with_vt_swap { repair_timing -setup -setup_margin 5 -skip_pin_swap }
-    repair_timing -hold -hold_margin 12 {*}[layout_options hold_repair]
+    repair_timing -hold -hold_margin 12 {*}[layout_options hold_repair] {*}$hold_setup_options
 
     # New and resized cells are legalized with padding honoured on every
     # side. Locking the other cells left new hold buffers inside the padding

@@ -12,6 +12,7 @@ G1066_SRC      := $(G1066_DIR)/src
 G1066_DESIGN   := design_g1066.json
 G1066_PATCHES  := $(sort $(wildcard eco/g1066/*.patch))
 G1066_TOML     := signoff/cfu_g1066.toml
+G1066_FLOW     := flow/g1066.tcl
 G1066_RELEASE  := 1.5
 G1066_VIEWS    := views/release-$(G1066_RELEASE)
 G1066_RESULTS  := $(G1066_DIR)/backend/results
@@ -22,7 +23,7 @@ G1066_SETTINGS := DESIGN=$(G1066_DESIGN) FLOW_DIR=$(G1066_DIR)/flow BACKEND_DIR=
                   VT_SET='LVT SLVT' \
                   CELL_LEFS='asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef' \
                   FUNC_SDC=constraints/cfu_g1066_func.sdc SHIFT_SDC=constraints/cfu_g1066_shift.sdc \
-                  SDC='$(G1066_SDC)' FLOW_SETTINGS=flow/g1066.tcl PIN_SOURCE=$(G1066_PINS) VIEW_COMMITTED=$(G1066_VIEWS)
+                  SDC='$(G1066_SDC)' FLOW_SETTINGS=$(G1066_FLOW) PIN_SOURCE=$(G1066_PINS) VIEW_COMMITTED=$(G1066_VIEWS)
 G1066_MAKE     := $(MAKE) --no-print-directory $(G1066_SETTINGS)
 
 .PHONY: g1066-source g1066-synth g1066-place g1066-check-floorplan g1066-early g1066-cts g1066-route g1066-eco \
@@ -87,7 +88,7 @@ G1066_SPARE_STAMPS  := $(G1066_SPARE)/stamps
 G1066_SPARE_PLAN    := $(G1066_SPARE)/plan/spare_plan.txt
 G1066_SPARE_RUN     := FLOW_RESULTS=$(G1066_SPARE_RESULTS) FLOW_REPORTS=$(G1066_SPARE_REPORTS) FLOW_HOOKS=$(LAYOUT_HOOKS) \
                        SPARE_PLAN=$(G1066_SPARE_PLAN) SPARE_START_SPEF=$(G1066_RESULTS)/final.spef
-G1066_SPARE_COMMON  := $(BACKEND_COMMON) flow/g1066.tcl
+G1066_SPARE_COMMON  := $(BACKEND_COMMON) $(G1066_FLOW)
 
 .PHONY: g1066-spare-plan g1066-spare-eco g1066-spare-finish g1066-spare-gds \
         g1066-stage-spare-plan g1066-stage-spare-eco g1066-stage-spare-finish g1066-stage-spare-gds
