@@ -579,8 +579,11 @@ section 8.2, and CFU ports, registers and ordering, section 7.1).
    ==========  ====================================================================
    core_rst_n  ``db_ready``, ``axi_rready``, ``tr_ready`` and ``ctx_req_ready`` are
                0, and ``axi_arvalid``, ``sr_valid`` and ``ctx_rsp_valid`` are 0,
-               in reset and through the 256-cycle scrub. An APB access in progress
-               or starting in that time ends with ``apb_pslverr`` and reads 0.
+               in reset and through the 256-cycle scrub. An APB access starting
+               in that time ends with ``apb_pslverr`` and reads 0. One in
+               progress at the reset either completes with its whole answer,
+               if the APB side saw its acknowledge before it saw the core in
+               reset, or ends with ``apb_pslverr`` and reads 0.
                Every queue and namespace is deleted and every tag freed.
    apb_rst_n   ``apb_pready`` and ``apb_pslverr`` are 0, ``apb_prdata`` is 0 and
                ``apb_irq`` is low until the interrupt level is synchronized again.

@@ -423,8 +423,8 @@ two-flop synchronizer to become a synchronous reset of its domain. In
    ==========  ====================  ====================================================
 
 The core reset length lets the APB side see the core in reset through its own
-two-flop synchronizer (three APB cycles, 30 ns) so that an APB access in
-progress ends with an error. At the 1066 MHz grade's 0.937 ns the 32 cycles
+two-flop synchronizer (three APB cycles, 30 ns), so that an APB access in
+progress ends. At the 1066 MHz grade's 0.937 ns the 32 cycles
 last 29.98 ns; the APB side then sees ``core_ready`` low, which the reset
 and the 256-cycle scrub hold for 288 core cycles, and the minimum stands
 (CFU specification, section 17.4). The APB reset length covers the APB
@@ -432,7 +432,12 @@ synchronizer and one cycle to clear the slave.
 
 While the core is in reset or scrubbing, ``db_ready``, ``axi_rready``,
 ``tr_ready``, ``ctx_req_ready`` and ``axi_arvalid``, ``sr_valid``,
-``ctx_rsp_valid`` are 0, and APB accesses end with ``apb_pslverr``.
+``ctx_rsp_valid`` are 0, and APB accesses end with ``apb_pslverr`` and read
+0. An access in progress when the core reset starts ends in one of two ways.
+If the APB side sees its acknowledge while it still sees the core ready,
+the access completes with its whole answer, as it would have without the
+reset. Otherwise it ends with ``apb_pslverr`` 1 and ``apb_prdata`` 0. It
+never ends with part of its answer.
 ``STATUS.READY`` rises when the scrub ends, 256 + a few cycles after the reset
 is released.
 
@@ -487,7 +492,8 @@ is given below.
    Doorbell and create on one queue            Serialized; a doorbell before the create is an error.
    APB queue access and doorbells              The APB access waits at most 8 cycles for its bank, then takes the next
                                                read and write slots; it ends within 64 core cycles.
-   APB access during core reset or scrub       Ends with PSLVERR and changes nothing.
+   APB access during core reset or scrub       Ends with PSLVERR and read data 0, and changes nothing; one already
+                                               acknowledged may complete with its whole answer (section 7.1).
    Context read and context write on one tag   The read returns the context as it was before the write.
    Context read and write on the port          The read wins; ctx_req_ready drops for one cycle when a write has
                                                waited one cycle.

@@ -90,10 +90,12 @@ The doorbell intake feeds queue state as follows.
    ==============  =====  =========  ===============================================
 
 The queue side (queue state and arbiter) passes formed bursts to fetch without
-back-pressure. It starts a pick only while ``burst_space``, less the picks
-started and not yet delivered and less a burst delivered in the previous
-cycle, is above zero, so every delivered burst finds a place in the
-two-entry burst queue of fetch.
+back-pressure. It starts a pick only while ``burst_space`` is above the
+picks in cycles 1 and 2 and the burst delivered in this cycle, so every
+delivered burst finds a place in the two-entry burst queue of fetch.
+``burst_space`` counts the slots that hold no burst, read from the slot
+flags, so a burst that fetch issues on AR in the cycle it arrives takes no
+slot and holds back no later pick.
 
 .. table:: Queue side to fetch
 
@@ -104,7 +106,8 @@ two-entry burst queue of fetch.
    burst           .      to fetch   ``burst_t``: queue, class, function, CQ,
                                      address, count (1 to 4), first ring index,
                                      wrap flag
-   burst_space     2      to qstate  Free places in the burst queue (registered)
+   burst_space     2      to qstate  Free places in the burst queue, from its
+                                     slot flags
    ==============  =====  =========  ===============================================
 
 A read error is reported by staging to the queue side, which sets the queue's
@@ -213,8 +216,9 @@ from its sign-off run (Run 011: ECO nswp) and are given in section 13.
 The later releases are given in sections of their own: the 933 MHz grade
 (release 1.2, section 14), its spare cells (release 1.3, section 15), the
 Write Zeroes refusal (release 1.4, section 16), the 1066 MHz grade
-(release 1.5, section 17) and its leakage recovery (release 1.6, section
-18).
+(release 1.5, section 17), its leakage recovery (release 1.6, section
+18) and release 1.6's function mended in a new layout (release 1.7,
+section 19).
 
 2 State loop
 ============
@@ -284,7 +288,9 @@ is known at the end of cycle 1, and a doorbell can start in the cycle
 between. A pick in the bank of the previous pick waits one cycle more,
 because that bank writes at the edge that ends cycle 2. The unit therefore
 issues one burst every two cycles while successive picks fall in different
-banks.
+banks, and one every three cycles while they fall in one bank. The pick
+after one that empties its queue can start a few cycles later, while the
+emptied queue leaves its class ring (section 3.2).
 
 3 Class rings
 =============
@@ -426,6 +432,23 @@ commands has been handed to a staged read or the bypass, two cycles before
 its own release, so a stream from one queue keeps the bypass. An entry with a
 read error holds them back until it is released. Between queues the order is
 free.
+
+Several entries can hold a command that is free to go, whose beats are in
+and whose older commands of its queue have all been handed on. The next
+staged read takes the lowest such entry above the entry of the last staged
+read, and the lowest one when none is above. A read dropped on a stalled
+parse (below) is started again first. Fetch allocates the lowest free
+entry, so under load a fixed order would refill and serve the low entries
+while a high one waited. In the rotating order at most TRACKER_DEPTH - 1
+(31) commands of other entries are handed on by staged reads before a
+command that is free to go starts its own, however fast parse takes them,
+and it holds its queue's delete no longer than that. A bypass starts only
+in a cycle in which no staged read starts. Release of finished entries, one a cycle, and
+the read-error reports to queue state, one at a time, choose among the
+entries in the same rotating order, so a finished entry is freed within
+TRACKER_DEPTH cycles and a failing entry is reported after at most
+TRACKER_DEPTH - 1 others. Allocation keeps the lowest free entry, since no
+entry waits for it.
 
 When the next releasable command is the one arriving on the R channel, its
 first beat goes to a holding register and its second completes it in the
@@ -813,8 +836,8 @@ synchronizer into a synchronous reset of its domain. In ``scan_mode`` the
 synchronizer is bypassed. Every register clears in the first cycle of its
 domain's synchronous reset, with these exceptions: the two reset
 synchronizers themselves, the APB-side acknowledge and ``core_ready``
-synchronizers and the APB payload (section 8.3), and data registers that are
-always loaded before they are used. A reset of one domain alone has this effect.
+synchronizers, the APB payload and the core's answer register (section
+8.3), and data registers that are always loaded before they are used. A reset of one domain alone has this effect.
 
 .. table:: Effect of each reset alone
 
@@ -824,8 +847,11 @@ always loaded before they are used. A reset of one domain alone has this effect.
    core_rst_n  Core domain cleared, every queue and namespace deleted, every tag
                free, every register at its reset value, then 256 cycles of
                scrub. Every core port holds ready and valid low until the scrub
-               ends. The APB side ends an access in progress or starting with
-               PSLVERR until it sees the core ready. The AXI bridge, the FTL's
+               ends. An APB access in progress completes with its answer if
+               the APB side sees its acknowledge while it still sees the
+               core ready, and otherwise ends with PSLVERR and read data 0,
+               as does every access starting until the APB side sees the
+               core ready (section 8.3). The AXI bridge, the FTL's
                sub-request consumer and the DTE are reset with the core.
    apb_rst_n   APB slave and its side of the handshake idle, ``apb_irq`` low
                until the interrupt level is synchronized again. Queues,
@@ -886,10 +912,18 @@ through a two-flop synchronizer.
   An access whose request falls while it runs, as on an APB reset, is
   completed in the core without an acknowledge, so a newer request can never
   take its answer.
-* The APB side ends the access with PSLVERR while its synchronized
-  ``core_ready`` is low. The core's answer register resets to an error, so
-  an access cut short by a core reset also ends with PSLVERR and read data
-  0.
+* The APB side ends the access with PSLVERR and read data 0 while its
+  synchronized ``core_ready`` is low.
+* The core's answer (read data and error) is written only in the cycle that
+  raises the acknowledge, and has no reset. It therefore holds still from
+  the acknowledge until the APB side has seen the acknowledge fall, also
+  through a core reset, which drops the acknowledge alone. The APB side
+  takes the answer without a synchronizer, one cycle after its synchronized
+  acknowledge rises.
+* At a core reset, an access whose acknowledge the APB side sees while it
+  still sees ``core_ready`` high completes with its answer. Every other
+  access in progress ends with PSLVERR and read data 0 once the APB side
+  sees ``core_ready`` low. No access ends with part of its answer.
 * The acknowledge and ``core_ready`` synchronizers on the APB side follow
   core state and keep running through an APB reset, so the first access
   after it sees their true levels. The interrupt synchronizer is cleared by

@@ -144,6 +144,27 @@ from   = ["u_regs.cross_rdata", "u_regs.cross_error"]
 reason = "read data and error are held behind the acknowledge, and the APB side takes them once it sees the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Release 1.6's code put back into release 1.7's patched copy, one fault at a
+# time. Each must fail the bench run that tests its rule.
+[[fault]]
+name  = "burst_credit"
+build = "patch -p1 -s -d build/r17/src < tests/faults/r17_burst_credit.patch"
+fails = "bench:run/test=arbitration,period_ns=0.937"
+
+[[fault]]
+name  = "fixed_priority"
+build = "patch -p1 -s -d build/r17/src < tests/faults/r17_fixed_priority.patch"
+fails = "bench:run/test=config,period_ns=0.937"
+
+[[fault]]
+name  = "answer_reset"
+build = "patch -p1 -s -d build/r17/src < tests/faults/r17_answer_reset.patch"
+fails = "bench:run/test=reset_core,period_ns=0.937"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 

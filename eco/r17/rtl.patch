@@ -98,7 +98,7 @@ index 2d47d7d..77ffe72 100644
        case (state)
          IDLE: begin
 diff --git a/rtl/cfu_stage.sv b/rtl/cfu_stage.sv
-index da521e1..89f6712 100644
+index da521e1..7d37355 100644
 --- a/rtl/cfu_stage.sv
 +++ b/rtl/cfu_stage.sv
 @@ -53,6 +53,38 @@ module cfu_stage
@@ -157,7 +157,7 @@ index da521e1..89f6712 100644
    logic [ARID_W-1:0]     release_index;
  
    // read errors
-@@ -289,25 +322,17 @@ module cfu_stage
+@@ -289,25 +322,21 @@ module cfu_stage
      end
    end
  
@@ -177,9 +177,13 @@ index da521e1..89f6712 100644
 -    candidate_below = candidate << 1;
 -    for (int step = 1; step < TRACKER_DEPTH; step = step * 2) begin
 -      candidate_below = candidate_below | (candidate_below << step);
++  // A read dropped on a stalled parse goes first again, so that its
++  // command keeps its place in the rotation.
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      pick_last_q <= '0;
++    end else if (staged_abort) begin
++      pick_last_q <= read2_entry_q - ENTRY_W'(1);
 +    end else if (decide) begin
 +      pick_last_q <= pick;
      end
@@ -190,7 +194,7 @@ index da521e1..89f6712 100644
    // ==========================================================================
    // Staged reads
    // ==========================================================================
-@@ -559,26 +584,22 @@ module cfu_stage
+@@ -559,26 +588,22 @@ module cfu_stage
  
    // The entry is freed once its last command is in the command register. The
    // register holds every field parse needs, so the slots can be refilled.
@@ -223,7 +227,7 @@ index da521e1..89f6712 100644
      end
    end
  
-@@ -591,14 +612,7 @@ module cfu_stage
+@@ -591,14 +616,7 @@ module cfu_stage
  
    // One failure is reported at a time. Its entry stays allocated until
    // fail_done, so that bursts of the queue allocated meanwhile are discarded.
