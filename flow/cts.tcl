@@ -101,6 +101,30 @@ foreach name [trunk_nets] {
 puts "cts: $split trunk nets gave their registers to a leaf buffer"
 
 # -----------------------------------------------------------------------------
+# Late gates
+# -----------------------------------------------------------------------------
+
+# A build may clock chosen gates later than the tree does, each behind a
+# buffer of its own, and give them the SLVT version of their size, where an
+# enable that arrives late from a port meets a gate clocked early.
+set delayed 0
+foreach {pattern cell} [setting clock_gate_delay {}] {
+    set matched 0
+    foreach inst [$block getInsts] {
+        if {![is_clock_gate $inst] || ![string match $pattern [$inst getName]]} continue
+        incr matched
+        incr delayed
+        set master [[$inst getMaster] getName]
+        regsub {_L$} $master {_SL} fast
+        if {$fast ne $master} { replace_cell [get_cells [$inst getName]] $fast }
+        insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/CLK] \
+            -buffer_name gate_delay_$delayed -net_name gate_delay_net_$delayed
+    }
+    if {!$matched} { error "cts: clock_gate_delay: $pattern matches no clock gate" }
+    puts "cts: $matched gates of $pattern behind a $cell"
+}
+
+# -----------------------------------------------------------------------------
 # Macro clock pins
 # -----------------------------------------------------------------------------
 

@@ -8,6 +8,7 @@
 # no wire changes, so release 1.5's sign-off parasitics time every pass.
 LEAKAGE_DIR      := build/leakage
 LEAKAGE_RELEASE  := 1.6
+LEAKAGE_BEFORE   := release_1.5
 LEAKAGE_VIEWS    := views/release-$(LEAKAGE_RELEASE)
 LEAKAGE_TOML     := signoff/cfu_leakage.toml
 LEAKAGE_RESULTS  := $(LEAKAGE_DIR)/results
@@ -91,9 +92,9 @@ $(LEAKAGE_REPORTS)/count.rpt: $(LEAKAGE_RC)/SS.spef $(LEAKAGE_KEPT) flow/leakage
 	@mkdir -p $(LEAKAGE_REPORTS)
 	for corner in SS FF; do \
 	    $(LEAKAGE_GUARDS) LEAKAGE_DB=$(LEAKAGE_START)/final.odb LEAKAGE_CORNER=$$corner LEAKAGE_MODE=func \
-	    LEAKAGE_SPEF=$(LEAKAGE_RC)/$$corner.spef LEAKAGE_SETUP_GUARD=15 LEAKAGE_CHECK=release_1.5_func_$$corner \
+	    LEAKAGE_SPEF=$(LEAKAGE_RC)/$$corner.spef LEAKAGE_SETUP_GUARD=15 LEAKAGE_CHECK=$(LEAKAGE_BEFORE)_func_$$corner \
 	    LEAKAGE_BASELINE_OUT=$(LEAKAGE_DIR)/hold_base_$$corner.txt \
-	        $(LAYOUT) -log $(LEAKAGE_REPORTS)/release_1.5_func_$$corner.log flow/leakage_check.tcl > /dev/null || exit 1; \
+	        $(LAYOUT) -log $(LEAKAGE_REPORTS)/$(LEAKAGE_BEFORE)_func_$$corner.log flow/leakage_check.tcl > /dev/null || exit 1; \
 	done
 	$(LEAKAGE_GUARDS) LEAKAGE_DB=$(LEAKAGE_START)/final.odb LEAKAGE_CORNER=SS LEAKAGE_MODE=func LEAKAGE_SPEF=$(LEAKAGE_RC)/SS.spef \
 	    LEAKAGE_SETUP_GUARD=$(LEAKAGE_SETUP_GUARD) $(LAYOUT) -log $(LEAKAGE_REPORTS)/count.log flow/leakage_count.tcl > /dev/null
@@ -264,18 +265,18 @@ leakage-check-utilization:
 leakage-check-hold-report:
 	HOLD_DB=$(LEAKAGE_RESULTS)/final.odb $(LAYOUT) scripts/hold_buffers.tcl > $(LEAKAGE_REPORTS)/hold_buffers.txt 2>&1
 	grep -A10 '^hold buffers' $(LEAKAGE_REPORTS)/hold_buffers.txt
-	HOLD_DB=$(LEAKAGE_START)/final.odb $(LAYOUT) scripts/hold_buffers.tcl > $(LEAKAGE_REPORTS)/hold_buffers_1.5.txt 2>&1
+	HOLD_DB=$(LEAKAGE_START)/final.odb $(LAYOUT) scripts/hold_buffers.tcl > $(LEAKAGE_REPORTS)/hold_buffers_$(LEAKAGE_BEFORE).txt 2>&1
 	grep -A10 '^hold buffers' $(LEAKAGE_REPORTS)/hold_buffers.txt > $(LEAKAGE_REPORTS)/hold_buffers.table
-	grep -A10 '^hold buffers' $(LEAKAGE_REPORTS)/hold_buffers_1.5.txt > $(LEAKAGE_REPORTS)/hold_buffers_1.5.table
-	diff $(LEAKAGE_REPORTS)/hold_buffers.table $(LEAKAGE_REPORTS)/hold_buffers_1.5.table \
-	    || { echo "leakage-hold-report: the hold buffers differ from release 1.5's"; exit 1; }
+	grep -A10 '^hold buffers' $(LEAKAGE_REPORTS)/hold_buffers_$(LEAKAGE_BEFORE).txt > $(LEAKAGE_REPORTS)/hold_buffers_$(LEAKAGE_BEFORE).table
+	diff $(LEAKAGE_REPORTS)/hold_buffers.table $(LEAKAGE_REPORTS)/hold_buffers_$(LEAKAGE_BEFORE).table \
+	    || { echo "leakage-hold-report: the hold buffers differ from $(LEAKAGE_BEFORE)'s"; exit 1; }
 
 # The spare groups as release 1.5 left them, masters included
 leakage-check-map:
 	python3 scripts/spare_map.py $(LEAKAGE_RESULTS)/final.def --plan $(G1066_SPARE_PLAN) --out $(LEAKAGE_DIR)/spare_map.txt
 	cmp -s $(LEAKAGE_DIR)/spare_map.txt $(G1066_VIEWS)/spare_map.txt || \
-	    { echo "leakage-map: the spare map differs from release 1.5's"; exit 1; }
-	@echo "leakage-map: the spare map equals release 1.5's"
+	    { echo "leakage-map: the spare map differs from $(LEAKAGE_VIEWS)'s"; exit 1; }
+	@echo "leakage-map: the spare map equals $(LEAKAGE_VIEWS)'s"
 
 # The final netlist without its spare and tie cells against the grade's RTL,
 # as for release 1.5
@@ -287,12 +288,12 @@ leakage-check-equivalence:
 # state; the chain table must equal release 1.5's.
 leakage-check-dft:
 	$(MAKE) --no-print-directory scan-sim scan-rules xsim DFT_DIR=$(LEAKAGE_DIR)/dft DFT_SOURCE=$(LEAKAGE_RESULTS)/final.odb
-	$(MAKE) --no-print-directory $(LEAKAGE_DIR)/dft-1.5/scan_chains.svh DFT_DIR=$(LEAKAGE_DIR)/dft-1.5 DFT_SOURCE=$(LEAKAGE_START)/final.odb
+	$(MAKE) --no-print-directory $(LEAKAGE_DIR)/dft-$(LEAKAGE_BEFORE)/scan_chains.svh DFT_DIR=$(LEAKAGE_DIR)/dft-$(LEAKAGE_BEFORE) DFT_SOURCE=$(LEAKAGE_START)/final.odb
 	sed 1d $(LEAKAGE_DIR)/dft/scan_chains.rpt > $(LEAKAGE_DIR)/dft/chain_table.txt
-	sed 1d $(LEAKAGE_DIR)/dft-1.5/scan_chains.rpt > $(LEAKAGE_DIR)/dft-1.5/chain_table.txt
-	diff $(LEAKAGE_DIR)/dft/chain_table.txt $(LEAKAGE_DIR)/dft-1.5/chain_table.txt \
-	    || { echo "leakage-dft: the chain table differs from release 1.5's"; exit 1; }
-	@echo "leakage-dft: the chain table equals release 1.5's"
+	sed 1d $(LEAKAGE_DIR)/dft-$(LEAKAGE_BEFORE)/scan_chains.rpt > $(LEAKAGE_DIR)/dft-$(LEAKAGE_BEFORE)/chain_table.txt
+	diff $(LEAKAGE_DIR)/dft/chain_table.txt $(LEAKAGE_DIR)/dft-$(LEAKAGE_BEFORE)/chain_table.txt \
+	    || { echo "leakage-dft: the chain table differs from $(LEAKAGE_BEFORE)'s"; exit 1; }
+	@echo "leakage-dft: the chain table equals $(LEAKAGE_BEFORE)'s"
 
 # Leakage at TT and SS against the targets, by unit and flavour, and beside
 # release 1.5's
@@ -300,11 +301,11 @@ leakage-check-leakage:
 	LEAKAGE_DEF=$(LEAKAGE_RESULTS)/final.def LEAKAGE_TARGETS='$(LEAKAGE_TARGETS)' LEAKAGE_TABLE=$(LEAKAGE_DIR)/leakage_table.rst \
 	    openroad -no_splash -exit scripts/leakage.tcl > $(LEAKAGE_DIR)/leakage.txt 2>&1; \
 	    status=$$?; grep -E '^(note|pass|FAIL) ' $(LEAKAGE_DIR)/leakage.txt; exit $$status
-	@mkdir -p $(LEAKAGE_DIR)/release-1.5
-	LEAKAGE_DEF=$(LEAKAGE_START)/final.def LEAKAGE_TABLE=$(LEAKAGE_DIR)/release-1.5/leakage_table.rst \
-	    openroad -no_splash -exit scripts/leakage.tcl > $(LEAKAGE_DIR)/release-1.5/leakage.txt 2>&1
-	python3 scripts/leakage_table.py --labels 1.5 1.6 --table $(LEAKAGE_DIR)/leakage_1.5_1.6.rst \
-	    $(LEAKAGE_DIR)/release-1.5/leakage_table.rst $(LEAKAGE_DIR)/leakage_table.rst
+	@mkdir -p $(LEAKAGE_DIR)/$(LEAKAGE_BEFORE)
+	LEAKAGE_DEF=$(LEAKAGE_START)/final.def LEAKAGE_TABLE=$(LEAKAGE_DIR)/$(LEAKAGE_BEFORE)/leakage_table.rst \
+	    openroad -no_splash -exit scripts/leakage.tcl > $(LEAKAGE_DIR)/$(LEAKAGE_BEFORE)/leakage.txt 2>&1
+	python3 scripts/leakage_table.py --labels $(LEAKAGE_BEFORE) $(LEAKAGE_RELEASE) --table $(LEAKAGE_DIR)/leakage_$(LEAKAGE_BEFORE)_$(LEAKAGE_RELEASE).rst \
+	    $(LEAKAGE_DIR)/$(LEAKAGE_BEFORE)/leakage_table.rst $(LEAKAGE_DIR)/leakage_table.rst
 
 # Masters against release 1.5: kept cells unchanged, swaps within one cell,
 # fillers with a neighbour's flavour, and the narrow Vt regions before and

@@ -491,6 +491,9 @@ dict for {group choice} $leaf_choice {
     set net [$block findNet [lindex $choice 0]]
     dict set leaf_before [$net getName] [[$net getWire] getLength]
 }
+# The router writes its report only when edges overflow, so one left by an
+# earlier run is deleted first.
+file delete -force $reports/spare_congestion.rpt
 global_route -end_incremental -congestion_report_file $reports/spare_congestion.rpt
 set overflow 0
 if {[file exists $reports/spare_congestion.rpt]} {
