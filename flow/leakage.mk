@@ -93,7 +93,7 @@ $(LEAKAGE_REPORTS)/count.rpt: $(LEAKAGE_RC)/SS.spef $(LEAKAGE_KEPT) flow/leakage
 	for corner in SS FF; do \
 	    $(LEAKAGE_GUARDS) LEAKAGE_DB=$(LEAKAGE_START)/final.odb LEAKAGE_CORNER=$$corner LEAKAGE_MODE=func \
 	    LEAKAGE_SPEF=$(LEAKAGE_RC)/$$corner.spef LEAKAGE_SETUP_GUARD=15 LEAKAGE_CHECK=$(LEAKAGE_BEFORE)_func_$$corner \
-	    LEAKAGE_BASELINE_OUT=$(LEAKAGE_DIR)/hold_base_$$corner.txt \
+	    LEAKAGE_BASELINE_OUT=$(LEAKAGE_DIR)/hold_base_$$corner.txt LEAKAGE_SETUP_BASELINE_OUT=$(LEAKAGE_DIR)/setup_base_$$corner.txt \
 	        $(LAYOUT) -log $(LEAKAGE_REPORTS)/$(LEAKAGE_BEFORE)_func_$$corner.log flow/leakage_check.tcl > /dev/null || exit 1; \
 	done
 	$(LEAKAGE_GUARDS) LEAKAGE_DB=$(LEAKAGE_START)/final.odb LEAKAGE_CORNER=SS LEAKAGE_MODE=func LEAKAGE_SPEF=$(LEAKAGE_RC)/SS.spef \
@@ -144,6 +144,7 @@ $(LEAKAGE_RESULTS)/%.checked: $(LEAKAGE_RESULTS)/%.odb $(LEAKAGE_REPORTS)/count.
 	    mode=$${check%_*}; corner=$${check#*_}; \
 	    $(LEAKAGE_GUARDS) LEAKAGE_DB=$< LEAKAGE_CORNER=$$corner LEAKAGE_MODE=$$mode LEAKAGE_SPEF=$(LEAKAGE_RC)/$$corner.spef \
 	    LEAKAGE_SETUP_GUARD=15 LEAKAGE_CHECK=$*_$$check LEAKAGE_BASELINE_IN=$(LEAKAGE_DIR)/hold_base_$$corner.txt \
+	    LEAKAGE_SETUP_BASELINE_IN=$(LEAKAGE_DIR)/setup_base_SS.txt \
 	        $(LAYOUT) -log $(LEAKAGE_REPORTS)/$*_$$check.log flow/leakage_check.tcl > /dev/null || status=1; \
 	    grep -h -E '^(pass|FAIL)|setup|hold .* ends' $(LEAKAGE_REPORTS)/$*_$$check.rpt; \
 	done; \

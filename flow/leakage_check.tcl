@@ -22,11 +22,37 @@ proc miss {text} {
 # -----------------------------------------------------------------------------
 
 # Functional setup is guarded at SS only; shift and the fast corner need
-# only to be met.
+# only to be met. An end under the guard at the start keeps its own slack
+# there instead: the start's run writes those ends, and the passes' checks
+# read them.
 set setup [worst_slack -max]
 set floor [expr {$mode eq "func" && $corner eq "SS" ? $setup_guard : 0.0}]
-report_line $handle [format "check: %s setup %.2f ps, guard %.1f ps" $name $setup $floor]
-if {$setup < $floor} { miss "check: $name setup $setup ps under $floor ps" }
+set low_setup [dict create]
+foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $floor] {
+    dict set low_setup [get_full_name [$end pin]] [expr {[$end slack] * 1e12}]
+}
+report_line $handle [format "check: %s setup %.2f ps, guard %.1f ps, %d ends under it" $name $setup $floor [dict size $low_setup]]
+if {[info exists ::env(LEAKAGE_SETUP_BASELINE_OUT)]} {
+    set out [open $::env(LEAKAGE_SETUP_BASELINE_OUT) w]
+    dict for {pin slack} $low_setup { puts $out [format "%s %.3f" $pin $slack] }
+    close $out
+} else {
+    set baseline [dict create]
+    if {[info exists ::env(LEAKAGE_SETUP_BASELINE_IN)]} {
+        set in [open $::env(LEAKAGE_SETUP_BASELINE_IN)]
+        foreach line [split [read $in] \n] {
+            if {$line eq ""} continue
+            if {![regexp {^(\S+) (\S+)$} $line -> pin slack]} { error "leakage: unreadable line in the setup baseline: $line" }
+            dict set baseline $pin $slack
+        }
+        close $in
+    }
+    dict for {pin slack} $low_setup {
+        set allowed $floor
+        if {[dict exists $baseline $pin]} { set allowed [expr {min($floor, [dict get $baseline $pin])}] }
+        if {$slack < $allowed - 0.05} { miss [format "check: %s setup %.2f ps at %s, under %.2f ps" $name $slack $pin $allowed] }
+    }
+}
 
 set electrical [electrical_misses]
 report_line $handle "check: $name slew, capacitance and fanout misses $electrical"

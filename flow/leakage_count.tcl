@@ -1,5 +1,5 @@
 # =============================================================================
-# leakage_count.tcl : leakage and swap candidates of release 1.5, at SS
+# leakage_count.tcl : leakage and swap candidates before the stage, at SS
 # =============================================================================
 
 source flow/leakage_common.tcl
@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
     dict set by_unit "$unit $suffix" [expr {[dict exists $by_unit "$unit $suffix"] ? [dict get $by_unit "$unit $suffix"] + $leak : $leak}]
 }
 
-report_line $handle "count: release 1.5 leakage of standard cells at $corner, by kind and flavour (cells, uW)"
+report_line $handle "count: leakage of standard cells before the stage at $corner, by kind and flavour (cells, uW)"
 set total 0.0
 foreach key [lsort [dict keys $by_flavour "* count"]] {
     lassign $key kind suffix
@@ -88,14 +88,18 @@ foreach unit [lsort -unique [lmap key [dict keys $by_unit] { lindex $key 0 }]] {
 # Cells that pass each swap alone
 # -----------------------------------------------------------------------------
 
-# Each candidate is swapped by itself on release 1.5 and taken back. It
-# qualifies when every endpoint keeps the setup guard. Scan flops also give
+# Each candidate is swapped by itself on the start and taken back. It
+# qualifies when every endpoint keeps the setup guard, or its start where
+# that was under the guard. Scan flops also give
 # their own cost: the loss on the paths that they launch and capture.
 set means [library_means]
 set own_leakage [dict create]
 foreach inst [$block getInsts] {
     if {[is_candidate $inst]} { dict set own_leakage $inst [inst_leakage $inst] }
 }
+
+# An end under the guard at the start keeps its own slack instead.
+set setup_floor [expr {min($guard, [worst_slack -max])}]
 
 foreach {pass from to} {1_slvt SL L 2_rvt L R} {
     set tried [dict create]
@@ -115,7 +119,7 @@ foreach {pass from to} {1_slvt SL L 2_rvt L R} {
         set master [[$inst getMaster] getName]
         set gain [expr {[dict get $own_leakage $inst] * (1.0 - [dict get $means [twin $master $to]] / [dict get $means $master])}]
         swap_to $inst $to
-        set ok [expr {[worst_slack -max] >= $guard}]
+        set ok [expr {[worst_slack -max] >= $setup_floor && [through_slack $inst] >= $guard}]
         if {$scan_flop && $pass eq "2_rvt"} {
             lappend launch  [expr {[lindex $before 0] - [through_slack $inst]}]
             lappend capture [expr {[lindex $before 1] - [$d_pin slack max] * 1e12}]

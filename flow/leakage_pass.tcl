@@ -21,16 +21,32 @@ set start_electrical [electrical_misses]
 set start_leakage    [leakage_mw]
 report_line $handle [format "leakage: %s start  setup %.1f ps  hold %.1f ps  electrical misses %d  leakage %.4f mW at %s" \
                          $pass $start_setup $start_hold $start_electrical $start_leakage $corner]
-if {$start_setup < $guard} { error "leakage: $pass starts at $start_setup ps, under the setup guard of $guard ps" }
-set hold_floor [expr {min($hold_guard, $start_hold)}]
+set setup_floor [expr {min($guard, $start_setup)}]
+set hold_floor  [expr {min($hold_guard, $start_hold)}]
+set start_low   [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $guard] {
+    dict set start_low [get_full_name [$path pin]] [expr {[$path slack] * 1e12}]
+}
 
 # -----------------------------------------------------------------------------
 # Swaps
 # -----------------------------------------------------------------------------
 
+# An end misses when it falls under the guard, or under its start where that
+# was under the guard.
+proc setup_miss {} {
+    global guard start_low
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $guard] {
+        set end [get_full_name [$path pin]]
+        set floor $guard
+        if {[dict exists $start_low $end]} { set floor [expr {min($guard, [dict get $start_low $end] - 0.05)}] }
+        if {[$path slack] * 1e12 < $floor} { return $path }
+    }
+    return ""
+}
+
 # Cells are tried from the most slack down, so that the paths near the guard
-# are spent last. A swap that brings any endpoint under the guard is taken
-# back at once.
+# are spent last. A swap that makes any end miss is taken back at once.
 set order {}
 foreach inst [$block getInsts] {
     if {![is_candidate $inst] || [flavour [[$inst getMaster] getName]] ne $from} continue
@@ -46,7 +62,7 @@ foreach item $order {
     lassign $item slack inst
     if {$slack < $guard + 0.5} { incr below; continue }
     swap_to $inst $to
-    if {[worst_slack -max] < $guard} {
+    if {[worst_slack -max] < $setup_floor || [setup_miss] ne ""} {
         swap_to $inst $from
         incr taken_back
     } else {
@@ -54,6 +70,50 @@ foreach item $order {
         dict set swapped_set $inst 1
     }
 }
+
+# A swap also moves its cell's input load on the nets of other paths and the
+# clock pins of its leaf. Should an end still miss after the pass, the
+# swapped cells of its worst path, the swapped loads of that path's nets and
+# the swapped registers on its registers' leaves are taken back.
+set setup_back 0
+while {[set path [setup_miss]] ne ""} {
+    set undone 0
+    foreach pin [[$path path] pins] {
+        set cells {}
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL"} { lappend cells $inst }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] { lappend cells [$load getInst] }
+        }
+        foreach cell $cells {
+            if {![dict exists $swapped_set $cell]} continue
+            swap_to $cell $from
+            dict unset swapped_set $cell
+            incr undone
+        }
+    }
+    if {!$undone} {
+        foreach pin [concat [[$path path] pins] [list [$path pin]]] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+            foreach load [[[$inst findITerm CLK] getNet] getITerms] {
+                set cell [$load getInst]
+                if {![dict exists $swapped_set $cell]} continue
+                swap_to $cell $from
+                dict unset swapped_set $cell
+                incr undone
+            }
+        }
+    }
+    if {!$undone} {
+        error [format "leakage: setup %.2f ps at %s, under the guard, on a path without a swapped cell, load or leaf neighbour" \
+                   [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+    }
+    incr setup_back $undone
+}
+set swapped [lmap inst $swapped { expr {[dict exists $swapped_set $inst] ? $inst : [continue]} }]
+incr taken_back $setup_back
 
 # -----------------------------------------------------------------------------
 # Hold and electrical guards
