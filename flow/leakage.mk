@@ -406,11 +406,13 @@ leakage-copy-release: leakage-views
 # pictures are drawn here rather than by the back end's picture target,
 # whose rule for the final DEF would reach release 1.5's stages with this
 # release's settings.
+LEAKAGE_PICTURE := cfu_leakage
+
 leakage-picture: leakage-finish
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LEAKAGE_RESULTS)/final.def PICTURE_FILE=doc/images/cfu_leakage_routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LEAKAGE_RESULTS)/final.def PICTURE_FILE=doc/images/$(LEAKAGE_PICTURE)_routed.png \
 	    openroad -no_splash -exit scripts/layout_picture.tcl > $(LEAKAGE_REPORTS)/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def_in=$(LEAKAGE_RESULTS)/final.def -rd png_out=doc/images/cfu_leakage_layout.png \
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd def_in=$(LEAKAGE_RESULTS)/final.def -rd png_out=doc/images/$(LEAKAGE_PICTURE)_layout.png \
 	    -r scripts/layout_overview.py > $(LEAKAGE_REPORTS)/overview.log 2>&1 \
 	    || { tail -5 $(LEAKAGE_REPORTS)/overview.log; exit 1; }
 	grep -E '^layout_overview: (pins|wrote|[0-9]+ (SLVT|RVT))' $(LEAKAGE_REPORTS)/overview.log
