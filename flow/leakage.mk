@@ -32,7 +32,9 @@ LEAKAGE_SETUP_GUARD := 16
 LEAKAGE_HOLD_GUARD  := 10
 LEAKAGE_PORT_GUARD  := 12
 LEAKAGE_PORT_MARGIN := 1
+LEAKAGE_KEEP_FANOUT :=
 LEAKAGE_GUARDS      := LEAKAGE_KEPT=$(LEAKAGE_KEPT) LEAKAGE_HOLD_GUARD=$(LEAKAGE_HOLD_GUARD) LEAKAGE_PORT_GUARD=$(LEAKAGE_PORT_GUARD) \
+                       $(if $(LEAKAGE_KEEP_FANOUT),LEAKAGE_KEEP_FANOUT=$(LEAKAGE_KEEP_FANOUT)) \
                        FLOW_RESULTS=$(LEAKAGE_RESULTS) FLOW_REPORTS=$(LEAKAGE_REPORTS) FLOW_THREADS=$(LEAKAGE_THREADS)
 LEAKAGE_COMMON      := flow/leakage_common.tcl constraints/cfu_common.sdc constraints/cfu_g1066_func.sdc constraints/cfu_g1066_shift.sdc
 
@@ -111,11 +113,11 @@ leakage-ports leakage-slvt leakage-rvt: leakage-start
 	$(MAKE) --no-print-directory $(LEAKAGE_RESULTS)/$(subst leakage-ports,0_ports,$(subst leakage-slvt,1_slvt,$(subst leakage-rvt,2_rvt,$@))).checked
 
 $(LEAKAGE_STAMPS)/0_ports.sha: $(LEAKAGE_RC)/SS.spef $(LEAKAGE_KEPT) FORCE
-	$(call leakage_stamp,$(LEAKAGE_START)/final.odb $(LEAKAGE_RC)/FF.spef $(LEAKAGE_KEPT) flow/leakage_ports.tcl $(LEAKAGE_COMMON),$(LEAKAGE_PORT_GUARD) $(LEAKAGE_PORT_MARGIN))
+	$(call leakage_stamp,$(LEAKAGE_START)/final.odb $(LEAKAGE_RC)/FF.spef $(LEAKAGE_KEPT) flow/leakage_ports.tcl $(LEAKAGE_COMMON),$(LEAKAGE_PORT_GUARD) $(LEAKAGE_PORT_MARGIN) $(LEAKAGE_KEEP_FANOUT))
 $(LEAKAGE_STAMPS)/1_slvt.sha: $(LEAKAGE_RESULTS)/0_ports.checked FORCE
-	$(call leakage_stamp,$(LEAKAGE_RESULTS)/0_ports.odb $(LEAKAGE_RC)/SS.spef $(LEAKAGE_KEPT) flow/leakage_pass.tcl $(LEAKAGE_COMMON),$(LEAKAGE_SETUP_GUARD) $(LEAKAGE_HOLD_GUARD))
+	$(call leakage_stamp,$(LEAKAGE_RESULTS)/0_ports.odb $(LEAKAGE_RC)/SS.spef $(LEAKAGE_KEPT) flow/leakage_pass.tcl $(LEAKAGE_COMMON),$(LEAKAGE_SETUP_GUARD) $(LEAKAGE_HOLD_GUARD) $(LEAKAGE_KEEP_FANOUT))
 $(LEAKAGE_STAMPS)/2_rvt.sha: $(LEAKAGE_RESULTS)/1_slvt.checked FORCE
-	$(call leakage_stamp,$(LEAKAGE_RESULTS)/1_slvt.odb $(LEAKAGE_RC)/SS.spef $(LEAKAGE_KEPT) flow/leakage_pass.tcl $(LEAKAGE_COMMON),$(LEAKAGE_SETUP_GUARD) $(LEAKAGE_HOLD_GUARD))
+	$(call leakage_stamp,$(LEAKAGE_RESULTS)/1_slvt.odb $(LEAKAGE_RC)/SS.spef $(LEAKAGE_KEPT) flow/leakage_pass.tcl $(LEAKAGE_COMMON),$(LEAKAGE_SETUP_GUARD) $(LEAKAGE_HOLD_GUARD) $(LEAKAGE_KEEP_FANOUT))
 
 $(LEAKAGE_RESULTS)/0_ports.odb: $(LEAKAGE_STAMPS)/0_ports.sha
 	@mkdir -p $(LEAKAGE_RESULTS) $(LEAKAGE_REPORTS)

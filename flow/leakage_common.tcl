@@ -89,11 +89,27 @@ foreach line [split [read $handle] \n] {
 close $handle
 if {![dict size $kept]} { error "leakage: the kept list $::env(LEAKAGE_KEPT) is empty" }
 
+# A build may also keep the drivers of nets with many loads. The stage's
+# timer reads the slew of such long nets far under sign-off's, which judges
+# them against the pins' limits.
+set keep_fanout [expr {[info exists ::env(LEAKAGE_KEEP_FANOUT)] ? $::env(LEAKAGE_KEEP_FANOUT) : 0}]
+
+proc output_loads {inst} {
+    set most 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        if {$loads > $most} { set most $loads }
+    }
+    return $most
+}
+
 proc is_candidate {inst} {
-    global kept
+    global kept keep_fanout
     set master [$inst getMaster]
     if {[$master isBlock] || [string match FILLER* [$master getName]]} { return 0 }
     if {[flavour [$master getName]] eq ""} { return 0 }
+    if {$keep_fanout > 0 && [output_loads $inst] >= $keep_fanout} { return 0 }
     expr {![dict exists $kept [$inst getName]]}
 }
 

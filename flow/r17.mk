@@ -11,7 +11,7 @@ R17_PATCHES := $(sort $(wildcard eco/g1066/*.patch eco/r17/*.patch))
 R17_TOML    := signoff/cfu_r17.toml
 R17_MAKE    := $(MAKE) --no-print-directory G1066_DIR=$(R17_DIR) G1066_DESIGN=design_r17.json \
                G1066_PATCHES='$(R17_PATCHES)' G1066_TOML=$(R17_TOML) G1066_FLOW=flow/r17.tcl G1066_RELEASE=1.7 \
-               LEAKAGE_DIR=$(R17_DIR)/leakage LEAKAGE_RELEASE=1.7 LEAKAGE_BEFORE=start LEAKAGE_PICTURE=cfu_r17 LEAKAGE_TOML=$(R17_TOML) \
+               LEAKAGE_DIR=$(R17_DIR)/leakage LEAKAGE_RELEASE=1.7 LEAKAGE_BEFORE=start LEAKAGE_KEEP_FANOUT=16 LEAKAGE_PICTURE=cfu_r17 LEAKAGE_TOML=$(R17_TOML) \
                LEAKAGE_START_CHECK=g1066-spare-gds LEAKAGE_ABSTRACT= \
                LEAKAGE_START_RUN='signoff run $(R17_TOML) -D layout=spare/results --only parasitics'
 
