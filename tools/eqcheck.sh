@@ -64,11 +64,11 @@ for pair in os.environ["EQUIVALENCE_RENAME"].split():
     print(f"eqcheck.sh: {old} renamed {new}")
 # A clock gate that the layout copied by register group (the 1066 MHz grade)
 # is merged with its copies again: each copy's clock, enable and test enable
-# must reach the same net as the gate's through buffers alone, and its
-# registers then take the gate's output.
+# must reach the same net as the gate's through buffers and inverters, two
+# inverters cancelling, and its registers then take the gate's output.
 if os.environ.get("EQUIVALENCE_GATE_COPIES"):
     statements = re.split(r'(?<=;)', text)
-    cells, buffers = {}, {}
+    cells, buffers, inverters = {}, {}, {}
     for index, statement in enumerate(statements):
         match = re.match(r'\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*;\s*$', statement, re.S)
         if not match or match.group(1) in ("module", "input", "output", "wire", "inout", "assign"):
@@ -77,6 +77,8 @@ if os.environ.get("EQUIVALENCE_GATE_COPIES"):
         cells[match.group(2).lstrip("\\")] = (index, match.group(1), pins)
         if re.match(r'(BUFx|HB\dxp)', match.group(1)) and "A" in pins and "Y" in pins:
             buffers[pins["Y"]] = pins["A"]
+        if re.match(r'INVx', match.group(1)) and "A" in pins and "Y" in pins:
+            inverters[pins["Y"]] = pins["A"]
 
     def source(net):
         for _ in range(1000):
@@ -84,6 +86,13 @@ if os.environ.get("EQUIVALENCE_GATE_COPIES"):
                 return net
             net = buffers[net]
         sys.exit(f"eqcheck.sh: the buffers before {net} form a loop")
+
+    def origin(net, depth=0):
+        net = source(net)
+        if net not in inverters or depth > 100:
+            return net
+        inner = origin(inverters[net], depth + 1)
+        return inner[1] if isinstance(inner, tuple) else ("not", inner)
 
     merged = {}
     for name, (index, cell, pins) in cells.items():
@@ -94,9 +103,9 @@ if os.environ.get("EQUIVALENCE_GATE_COPIES"):
             sys.exit(f"eqcheck.sh: {name} is a copy of {copy.group(1)}, which the netlist lacks")
         gate = cells[copy.group(1)][2]
         for pin in ("CLK", "ENA", "SE"):
-            if source(pins.get(pin, "")) != source(gate.get(pin, "")):
-                sys.exit(f"eqcheck.sh: {name}/{pin} reaches {source(pins.get(pin, ''))}, "
-                         f"not {source(gate.get(pin, ''))} as {copy.group(1)}/{pin} does")
+            if origin(pins.get(pin, "")) != origin(gate.get(pin, "")):
+                sys.exit(f"eqcheck.sh: {name}/{pin} reaches {origin(pins.get(pin, ''))}, "
+                         f"not {origin(gate.get(pin, ''))} as {copy.group(1)}/{pin} does")
         statements[index] = ""
         merged[pins["GCLK"]] = gate["GCLK"]
     if not merged:
