@@ -832,3 +832,86 @@ The worst setup end is ``u_arb.next[36]`` after pass 1 and
 ``u_parse.stage_cid[9]`` after passes 0 and 1 and at
 ``u_qstate.burst[60]/SI`` after pass 2, and ``db_qid[7]`` keeps +19.18 ps
 on the final layout.
+
+10 Release 1.7
+==============
+
+Release 1.7 answers three faults of release 1.6's RTL, each a rule of the
+requirements or the interface that the RTL missed (CFU specification,
+section 19). The faults, and the findings that the work on them raised,
+are below. Run 025 is the work on the working build, and Run 026 the
+release run.
+
+.. list-table:: Findings on release 1.7
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - Bursts of picks in different banks issued one every 2.5 cycles, not
+       two. Fetch registered its free slots one cycle behind the slot
+       flags, and queue state also counted the burst of the cycle before,
+       which a burst that went straight to AR never took.
+     - High
+     - Fetch gives the free slots from the slot flags, and a pick needs
+       room for the picks in cycles 1 and 2 and this cycle's burst
+       (section 1.2).
+     - ``arbitration``: 2.000 cycles a burst over four queue sets, 3.000
+       in one bank; fault ``burst_credit`` fails it at 2.498.
+   * - M2
+     - Under load a staged command in a high tracker entry waited as long
+       as the load lasted, and its queue's delete with it. Staging chose
+       the lowest candidate entry, and fetch refills the lowest free one.
+       Releases and read-error reports chose the same way.
+     - High
+     - Rotating choice from the entry chosen last for all three (section
+       4.2).
+     - Every run: at most 41 commands of other queues leave while one is
+       free to go; ``config`` adds a load of 64 queues and a delete under
+       it. Fault ``fixed_priority`` fails ``config`` at 52.
+   * - M3
+     - A core reset cleared the APB answer in the cycle that dropped the
+       acknowledge, while the APB side could be sampling it, so an access
+       could end with OKAY and part of its data cleared.
+     - High
+     - The answer has no reset (section 8.3). Assertion ``answer_held``
+       in the APB slave.
+     - ``reset_core``: 84 reads cut by a core reset, each with its whole
+       answer or PSLVERR and data 0. Fault ``answer_reset`` fails it on
+       the assertion.
+   * - M4
+     - The first rotating pick moved its pointer to a read that a stalled
+       parse then dropped, so that command waited a whole rotation.
+     - High
+     - A dropped read is chosen first again.
+     - Run 025: ``random`` seed 1 had failed the release-order check at
+       50 and ``config`` at 168; every run passes now, and seeds 1 to 80.
+   * - M5
+     - The Vt stage required its start to keep 15 ps of setup at every
+       end. Release 1.7's start has 25 ends reached from ``axi_arready``
+       under it, at +10.20 ps and more.
+     - Medium
+     - Each end keeps 15 ps or its start, as section 18.4 states the
+       guard, judged after every swap and checked after every pass.
+     - Run 025: every check of every pass passes, 18 ends under 15 ps at
+       the end, none under its start.
+   * - M6
+     - The spare stage read a congestion report that an earlier run had
+       left, and stopped a stage whose route had no overflow.
+     - Medium
+     - The report is deleted before the route.
+     - Run 025: the stage routed with no overflow and no violation.
+   * - M7
+     - The Vt stage's electrical guard trusted the stage's timer, which
+       read the slew of long, many-load nets far under sign-off's. Taking
+       ``rebuffer198`` (34 scan enable loads) to RVT gave 323 ps at six
+       gate copies' SE pins against a limit of 320 ps at sign-off, where
+       the stage read 71 ps.
+     - Medium
+     - Drivers of nets with 16 loads or more keep their flavour in release
+       1.7's stage.
+     - Run 025: sign-off's ``electrical`` check on the final layout.

@@ -1445,3 +1445,112 @@ releases, and two more apply to it.
   width or spacing rule. Release 1.6 has 419 Vt regions narrower than 3
   sites (0.162 um), against 311 in release 1.5. They pass here, and a
   production deck would judge them.
+
+15 Release 1.7
+==============
+
+Release 1.7 is release 1.6's function with three faults of its RTL mended,
+in a new layout at 0.937 ns with release 1.0's outline, pins and pin
+order, so it replaces any earlier release in the chip floorplan (CFU
+specification, section 19). Ports, registers, period, port budgets and
+reset lengths are release 1.6's. Three behaviours at the ports differ from
+release 1.6's, as the interface document states them:
+
+- Bursts whose picks fall in different banks issue one every two cycles on
+  AR (release 1.6: one every 2.5 cycles).
+- A staged command that is free to go leaves after at most 31 staged reads
+  of other tracker entries, and a queue's delete is held by it no longer.
+- An APB access in progress at a core reset either completes with its
+  whole answer, when the APB side has seen its acknowledge while it still
+  sees the core ready, or ends with ``apb_pslverr`` and reads 0 (section
+  6.2).
+
+The figures below are from Run 025, the working build and its sign-off,
+which the release run (Run 026) rebuilt.
+
+15.1 Clock and ports
+--------------------
+
+The tree is release 1.7's own. The chip balances its interface registers
+to the mean arrival below.
+
+.. table:: Register clock arrival in ps, release 1.7, sign-off and clock report of Run 025
+
+   ========  ======  =====  ==========================  ===========================
+   Clock     Corner  Mean   Latest, macros included      Skew, macros included
+   ========  ======  =====  ==========================  ===========================
+   core_clk  SS      265.9  322.0                       51.0
+   core_clk  FF      161.2  196.4                       35.1
+   apb_clk   SS      95.0   106.0                       5.2
+   apb_clk   FF      56.0   62.8                        4.1
+   ========  ======  =====  ==========================  ===========================
+
+Sign-off reads a skew of 32.8 ps among the port registers and the
+worst clock slew at 37.7 ps. Fetch's 24 clock gates stand behind a buffer
+each, and its issue and slot registers are clocked later than the tree
+alone would clock them. Sign-off reads the block's setup at +11.0 ps at SS
+(in fetch's free list, from ``axi_arready``), +83.4 ps at TT and +120.0 ps
+at FF, and its hold at +31.2, +18.5 and +11.5 ps. The port budgets are
+those of section 13 and are met at every corner.
+
+15.2 Scan and spares
+--------------------
+
+The eight chains are cut from release 1.7's own tree. The chip's test
+program must take this table, not release 1.6's.
+
+.. table:: Scan chains of release 1.7, scan chain report of Run 025
+
+   =====  ======  ========  =======
+   Chain  Flops   Clock     Inverts
+   =====  ======  ========  =======
+   0 - 5  1,148   core_clk  no
+   6      1,142   core_clk  no
+   7      90      apb_clk   no
+   =====  ======  ========  =======
+
+The 44 spare groups (572 spare cells and 44 tie cells, 88 spare flops) are
+planned on release 1.7's own layout by release 1.3's rules. Every spare is
+idle, and the map is in ``views/release-1.7/spare_map.txt``. Its names are
+release 1.7's own, unrelated to release 1.5's groups.
+
+15.3 Views
+----------
+
+Release 1.7 has views of its own, built from its final layout, with the
+mask list, the spare map and the checksums of its final DEF, GDS, netlist,
+SPEFs and SDCs, which ``make r17-check-release`` compares with a rebuild.
+
+.. table:: Views of release 1.7
+
+   =========================  ==================================================
+   Item                       Release 1.7
+   =========================  ==================================================
+   Final layout               new layout of release 1.7's RTL at 937 ps with
+                              44 spare groups, then the Vt stage (Run 025)
+   Built and checked by       ``make r17-views``
+   Build folder               ``build/r17/leakage/views``
+   Committed LEF and Liberty  ``views/release-1.7``, with ``spare_map.txt``
+                              and ``mask_list.txt``
+   Sign-off configuration     ``signoff/cfu_r17.toml``
+   =========================  ==================================================
+
+Its abstract has release 1.0's outline, pins and pin order, and its
+obstructions are those of its own layout. The Liberty models hold release
+1.7's timing with its RVT, LVT and SLVT cells inside and must not be mixed
+with another release's. A top that times the block flat with its netlist
+must load the kit's RVT, LVT and SLVT libraries at every corner. The
+hand-off SPEFs are sign-off's extraction of the final layout, as for
+release 1.6 (section 14.1).
+
+15.4 Leakage and power
+----------------------
+
+The standard cells leak 0.0416 mW at TT and 0.3336 mW at SS, within the
+targets of 0.097 and 0.70 mW, and 1.20 and 1.49 mW with the macros'
+typical view. Power is 63.16 mW at TT on the workload, of which the
+macros' assumed 5.34 mW each give 52.93 mW, and the static drop is 1.68%
+on the worst rail with release 1.2's bump map. Only the SLVT and LVT
+implant masks differ between the Vt stage's start and the final layout
+(``views/release-1.7/mask_list.txt``); every mask differs from release
+1.6's, since the layout is new.

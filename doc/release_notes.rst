@@ -9,7 +9,7 @@ CFU release notes
 The command fetch unit is the NVMe submission-queue front end of one PCIe
 port of an enterprise SSD controller, built as one flat ASAP7 block with
 nine ``fakeram_256x128`` macros (CFU specification, section 1). It has been
-handed over in the seven releases below. Each was signed off on a clean
+handed over in the eight releases below. Each was signed off on a clean
 clone in a release run of its own, which the run records keep.
 
 .. table:: Releases
@@ -17,6 +17,8 @@ clone in a release run of its own, which the run records keep.
    =======  ==================  ==========  =========================================  ============================  =======
    Release  Commit              Core clock  Content                                    Sign-off configuration        Run
    =======  ==================  ==========  =========================================  ============================  =======
+   1.7      ``2208324``         0.937 ns    Release 1.6's function with three RTL      ``signoff/cfu_r17.toml``      Run 026
+                                            faults mended, in a new layout
    1.6      ``41dbb54``         0.937 ns    Release 1.5's layout with its cells moved  ``signoff/cfu_leakage.toml``  Run 024
                                             between Vt flavours in place
    1.5      ``6fdfb4b``         0.937 ns    Release 1.4's function in a new layout,    ``signoff/cfu_g1066.toml``    Run 022
@@ -40,12 +42,112 @@ release 1.1's patched copy (``eco/wzr/``), made in the layout from spare
 cells in the metal layers alone. Release 1.5 builds release 1.4's patched
 copy unchanged, with a testbench patch of its own (``eco/g1066/``) that
 sets the run allowances as time. Release 1.6 builds no RTL of its own. It
-changes cell masters in release 1.5's layout.
+changes cell masters in release 1.5's layout. Release 1.7's change is a
+third patch on release 1.4's patched copy (``eco/r17/``), with an
+assertion patch and a testbench patch of its own. Releases 1.0 to 1.6 are
+rebuilt and signed off by ``make signoff`` at commit ``41dbb54``. Their
+targets stay in the tree, outside ``make signoff`` and CI.
 
-1 Release 1.6
+1 Release 1.7
 =============
 
 1.1 Change
+----------
+
+Release 1.7 mends three faults of release 1.6's RTL and lays the result
+out anew at 0.937 ns. Ports, registers, period, port budgets, outline,
+pins and pin order are release 1.6's, so it replaces any earlier release
+in the chip floorplan. The rules are given in CFU specification, sections
+1.2, 2.3, 4.2 and 8.3, and the release in section 19.
+
+.. table:: Faults mended in release 1.7
+
+   ==============================  ======================================  ======================================
+   Fault in release 1.6            Release 1.7                             Test
+   ==============================  ======================================  ======================================
+   Bursts over banks issued one    One every two cycles: fetch counts its  ``arbitration``: 2.000 cycles a burst
+   every 2.5 cycles: a burst that  free slots from the slot flags, and a   over four queue sets, 3.000 in one
+   went straight to AR held a      pick needs room for the picks in        bank (release 1.6: 2.498)
+   credit for one more cycle       cycles 1 and 2 and this cycle's burst
+   A staged command in a high      Rotating choice over the entries for    every run: commands of other queues
+   tracker entry waited as long    the next staged read, release and       leaving while one is free to go,
+   as the load lasted, and so did  read-error report; a dropped read is    limit 41 (release 1.6: 1,886); a
+   its queue's delete              chosen first again                      delete under load in ``config``
+   A core reset cleared the APB    The answer has no reset and holds       ``reset_core``: reads cut by a core
+   answer while the APB side       still until the APB side has seen the   reset at 84 offsets; assertion
+   could be taking it              acknowledge fall                        ``answer_held``
+   ==============================  ======================================  ======================================
+
+The RTL is release 1.4's patched copy with the patches of ``eco/r17`` on
+top (``rtl.patch``, and ``check.patch`` for the assertion), and the
+testbench release 1.5's with ``eco/r17/tb.patch``. Sign-off's ``faults``
+check puts release 1.6's code back, one fault at a time, by the patches in
+``tests/faults``, and requires the run that tests it to fail.
+
+The layout is built by release 1.5's stages and spare plan in
+``build/r17`` and then by release 1.6's Vt stage, which holds each end to
++15 ps of setup at SS or to its own start where that was lower. Two
+settings are release 1.7's own (``flow/r17.tcl``): fetch's 24 clock gates
+are clocked behind a buffer each as SLVT gates, and the ECO's hold repair
+keeps 20 ps of setup on the paths it pads. Release 1.7 is signed off with
+``signoff/cfu_r17.toml`` and its views are in ``views/release-1.7/``.
+
+1.2 Sign-off
+------------
+
+Release 1.7's working build (Run 025) was signed off with
+``signoff/cfu_r17.toml``: 31 checks passed, antenna and levels not
+applicable, and ``record`` failed for want of the rows that the release
+run writes. ``frozen`` keeps release 1.0's pins, pin order and outline,
+``faults`` catches each of the three faults by its run, and every own
+script passed on the final layout, the project's equivalence check once
+its merge of gate copies followed inverters as well as buffers.
+
+1.3 Closed in this release
+--------------------------
+
+- Burst rate over banks: 2.000 cycles a burst (release 1.6: 2.498), 3.000
+  in one bank.
+- Release of staged commands: at most 36 commands of other queues left
+  ahead of a free one in any run, against the limit of 41, and a delete
+  under load stayed pending 1,279 cycles (release 1.6: 1,886 commands and
+  5,885 cycles).
+- APB answer at a core reset: held until the APB side has seen the
+  acknowledge fall; 84 reads cut by a core reset each end with their whole
+  answer or with PSLVERR and data 0.
+- Setup +11.0, +83.4 and +120.0 ps at SS, TT and FF, hold +31.2, +18.5 and
+  +11.5 ps, shift setup +5.21 ns at SS.
+- Leakage of the standard cells 0.0416 mW at TT and 0.3336 mW at SS,
+  within the targets of 0.097 and 0.70 mW; SLVT 2,116 cells (4.71%).
+- Clock: mean arrival 265.9 ps at SS, latest 322.0 ps at SS and 196.4 ps
+  at FF, skew 51.0 and 35.1 ps, worst clock slew 37.7 ps.
+- Power 63.16 mW at TT on the workload, static drop 1.68% on the worst
+  rail.
+- Bench 7.5385 cycles a command, 8 cycles from an idle doorbell to
+  ARVALID, coverage 99.7% of lines and 98.2% of branches, mutants 29 of 30
+  and 19 of 20.
+
+1.4 Open
+--------
+
+- The bench runs the design with 32 tracker entries only; a 16-entry build
+  is neither synthesized nor simulated.
+- ``answer_held`` is an assertion in the RTL, so gate-level runs do not
+  carry it.
+- The ends reached from ``axi_arready`` in fetch's free list keep 11.0 to
+  15 ps of setup at SS, under the 15 ps that the Vt stage keeps elsewhere.
+- The layout tool's timer reads the slew of long, many-load nets far under
+  sign-off's, so release 1.7's Vt stage keeps the drivers of 16 loads or
+  more.
+- The scan chains are cut from release 1.7's own tree (six of 1,148, one
+  of 1,142 and one of 90 flops, none inverting); the chip's test program
+  must take this table.
+- The open items of release 1.6 stand.
+
+2 Release 1.6
+=============
+
+2.1 Change
 ----------
 
 Release 1.6 recovers the leakage of the 1066 MHz grade on release 1.5's
@@ -74,7 +176,7 @@ the mask list and the checksums of the final DEF, GDS, netlist, both SPEFs
 and both SDCs, which ``make leakage-check-release`` compares with a
 rebuild). Its SPEFs are sign-off's extraction of the final layout.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Release 1.6 is commit ``41dbb54``. In Run 024, ``make signoff`` on a
@@ -101,7 +203,7 @@ slack check passed 36 of 36 on each pass of the stage. Every own script
 passed on the final layout, and CI passed its 22 steps in 918 s on a clean
 clone of ``e60f3f5``.
 
-1.3 Closed in this release
+2.3 Closed in this release
 --------------------------
 
 - Leakage of the standard cells: 0.0310 mW at TT and 0.2672 mW at SS,
@@ -128,7 +230,7 @@ clone of ``e60f3f5``.
 - The views take sign-off's extraction, on which the hand-off SDC check
   reads +15.8 ps of setup and +11.1 ps of hold.
 
-1.4 Open
+2.4 Open
 --------
 
 - The kit gives SS only at 100 C, so no slow cold corner was timed, and
@@ -140,10 +242,10 @@ clone of ``e60f3f5``.
   than sign-off's, and the views of the earlier releases still take it.
 - The open items of release 1.5 stand, but its leakage.
 
-2 Release 1.5
+3 Release 1.5
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.5 is commit ``6fdfb4b``. It is the 1066 MHz speed grade of
@@ -170,7 +272,7 @@ with ``signoff/cfu_g1066.toml``. Its views are in ``views/release-1.5/``
 checksums of the final DEF, GDS, netlist, both SPEFs and both SDCs, which
 ``make g1066-check-release`` compares with a rebuild).
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 1.5 is signed off (Run 022: release 1.5, in the run records). On a
@@ -186,7 +288,7 @@ through buffers (``009701a``, ``ca35884``), and on the release run's layout
 from a clone of ``6fdfb4b`` it gives EQUIVALENT. ``signoff run
 signoff/cfu_g1066.toml --release`` on ``6fdfb4b`` gives SIGNOFF PASS with 31 checks passed and nothing open (16 minutes). Its first start, beside the release run's three last sign-offs, was killed by the kernel for memory, and it ran again alone.
 
-2.3 Closed in this release
+3.3 Closed in this release
 --------------------------
 
 - Setup at 0.937 ns: +24.4 ps at SS, +91.5 ps at TT and +127.3 ps at FF,
@@ -209,7 +311,7 @@ signoff/cfu_g1066.toml --release`` on ``6fdfb4b`` gives SIGNOFF PASS with 31 che
 - CI adds the grade's lock, design, bench and seeds, and its flow through
   placement with the floorplan check and the early sign-off run.
 
-2.4 Open
+3.4 Open
 --------
 
 - Leakage of the standard cells is 2.2 times release 1.4's at TT, for 22.5%
@@ -222,10 +324,10 @@ signoff/cfu_g1066.toml --release`` on ``6fdfb4b`` gives SIGNOFF PASS with 31 che
 - The open items of release 1.4 stand, but the bench banner and the random
   test's allowance, which release 1.5's bench patch mends for the grade.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.4 is commit ``825b133``. It adds ``CTRL`` bit 1, ``WZ_REJECT``,
@@ -259,7 +361,7 @@ and FF and one SDC per mode), with four further files:
 - The checksums of the final DEF, GDS, netlist, both SPEFs and both SDCs,
   which ``make wzr-check-release`` compares with a rebuild.
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.4 is signed off (Run 020: release 1.4, in the run records). On a
@@ -276,7 +378,7 @@ same clone, moved to ``825b133``, whose changes are documents and the record
 of the figures, then gives SIGNOFF PASS with 31 checks passed and nothing
 open (16 minutes).
 
-3.3 Closed in this release
+4.3 Closed in this release
 --------------------------
 
 - ``CTRL.WZ_REJECT`` in the RTL (``eco/wzr/rtl.patch``) and in the
@@ -302,7 +404,7 @@ open (16 minutes).
 - CI adds the bench, coverage and mutants of release 1.4's patched copy
   and the lock check of ``signoff/cfu_wzr.toml``.
 
-3.4 Open
+4.4 Open
 --------
 
 - The bench allows twelve runs, so ``+test=wz_reject +seed=2`` takes the
@@ -314,10 +416,10 @@ open (16 minutes).
 - The open items of release 1.3 stand, apart from the spare flop that
   release 1.4 now chains.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.3 is commit ``c678760``. It is release 1.2's routed
@@ -344,7 +446,7 @@ mode), with two further files:
 - The checksums of the final DEF, GDS, netlist, both SPEFs and both SDCs,
   which ``make spare-check-release`` compares with a rebuild.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.3 is signed off (Run 018: release 1.3, in the run records). On a
@@ -357,7 +459,7 @@ checksums. ``signoff run signoff/cfu_spare.toml --release`` on the same
 clone, moved to ``c678760``, whose changes are documents and the record of the
 figures, then gives SIGNOFF PASS with 31 checks passed and nothing open (16 minutes).
 
-4.3 Closed in this release
+5.3 Closed in this release
 --------------------------
 
 - The spare plan. Release 1.2's core is divided into 20 um tiles, and every
@@ -387,7 +489,7 @@ figures, then gives SIGNOFF PASS with 31 checks passed and nothing open (16 minu
   ``make spare-map``.
 - CI adds the lock check of ``signoff/cfu_spare.toml``.
 
-4.4 Open
+5.4 Open
 --------
 
 - Seven of the 43 groups, in the northeast, join leaves 30 to 75 um away,
@@ -399,10 +501,10 @@ figures, then gives SIGNOFF PASS with 31 checks passed and nothing open (16 minu
 - The bench's banner, the SRAM estimates and the other open items of
   release 1.2 stand.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.2 is commit ``d4c60e0``. It is the 933 MHz speed grade of release
@@ -437,7 +539,7 @@ check the microarchitecture, and release 1.2 gives 7.5397 at 1.07 ns
 per command, about 106 million commands per second, as release 1.1 does
 (CFU specification, section 14.3).
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Release 1.2 is signed off (Run 016: release 1.2, in the run records). On a
@@ -463,7 +565,7 @@ own script passed on all three layouts.
 with 31 passed and nothing open. The committed SDCs and checksums of
 release 1.2 (``79bd3dc``) were then checked against the same build.
 
-5.3 Closed in this release
+6.3 Closed in this release
 --------------------------
 
 - The library set, the cell LEF list and the constraint files are flow and
@@ -491,7 +593,7 @@ release 1.2 (``79bd3dc``) were then checked against the same build.
 - CI adds the grade's lock check, its flow through placement, its floorplan
   check and its early sign-off check.
 
-5.4 Open
+6.4 Open
 --------
 
 The bench's banner prints ``core period 1.250 ns`` in the grade's runs,
@@ -503,10 +605,10 @@ it held the time it was written. Its content was held by the final DEF's
 checksum and sign-off's checks of the GDS against the database, and the
 checksum was added in release 1.3 (section 4.3).
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.1 is commit ``1fd650d``. It adds write protection of namespaces.
@@ -521,7 +623,7 @@ The change went into release 1.0's routed layout as ECO ``nswp``. Release
 are patches under ``eco/nswp/`` that make applies to a copy, and the ECO is
 a scripted stage (``flow/nswp_eco.tcl``) on release 1.0's final database.
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Release 1.1 is signed off (Run 012: release 1.1, in the run records). On a
@@ -532,7 +634,7 @@ release 1.1 (SIGNOFF PASS, 30 passed, ``signoff/cfu_nswp.toml``), and every
 own script passed on both layouts. ``signoff run signoff/cfu_nswp.toml
 --release`` then gives SIGNOFF PASS with nothing open.
 
-6.3 ECO size
+7.3 ECO size
 ------------
 
 The size of the ECO, from sign-off's ``frozen`` check against release
@@ -550,7 +652,7 @@ The size of the ECO, from sign-off's ``frozen`` check against release
    Nets rerouted     at most 100  31
    ================  ===========  ======================================
 
-6.4 Closed in this release
+7.4 Closed in this release
 --------------------------
 
 - The patch was found by comparing the patched and released synthesized
@@ -575,17 +677,17 @@ The size of the ECO, from sign-off's ``frozen`` check against release
   abstract's pins equal release 1.0's, and all reserved M6 and M7 tracks
   are free.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Content
+8.1 Content
 -----------
 
 Release 1.0 is commit ``994a302``, the block at 800 MHz with all three
 manufacturability rules in force. Its RTL is the frozen RTL of commit
 ``7d4a025``.
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 Release 1.0 is signed off (Run 010: release 1.0, in the run records). On a
@@ -595,7 +697,7 @@ FF, and every own script passes on the same layout. ``signoff run
 signoff/cfu.toml --release`` then gives SIGNOFF PASS with nothing open
 (30 passed). The layout equals that of Run 009 byte for byte.
 
-7.3 Closed in this release
+8.3 Closed in this release
 --------------------------
 
 - The outline is frozen at 233.28 x 155.52 um in the floorplan and held by

@@ -3238,3 +3238,256 @@ The items below are not covered by the stage or by its sign-off.
   from 311 of 10,390 in release 1.5 to 419 of 16,819. Among them are taps
   and end caps, which keep LVT inside runs of RVT cells. They pass here,
   and a production deck would judge them.
+
+19 Release 1.7, release 1.6's function mended
+=============================================
+
+19.1 Change
+-----------
+
+Release 1.7 is release 1.6's function with three rules of this
+specification met again by the RTL: one burst every two cycles over banks
+(sections 1.2 and 2.3), a bound on the wait of a staged command that is
+free to go, whatever its tracker entry (section 4.2), and an APB answer
+that holds still through a core reset (section 8.3). No feature is added,
+and ports, registers, period, port budgets, outline, pins, pin order and
+the grade's locked limits and leakage targets are release 1.6's.
+
+The RTL is release 1.4's patched copy, as for releases 1.5 and 1.6, with
+the patches of ``eco/r17`` on top: ``rtl.patch`` changes fetch, queue
+state, staging and the register file, and ``check.patch`` adds the
+assertion ``answer_held`` to the APB slave. The testbench is release 1.5's
+with ``eco/r17/tb.patch``. Release 1.7 is a new layout at 0.937 ns in
+``build/r17``, built by release 1.5's stages and spare plan and then by
+release 1.6's Vt stage, with a settings file of its own.
+
+.. table:: What release 1.7 changes
+
+   ======================  ==============================  ==================================
+   Item                    Release 1.6                     Release 1.7
+   ======================  ==============================  ==================================
+   RTL                     release 1.4's patched copy      the same with ``eco/r17`` patches
+   Testbench               release 1.5's patch             ``eco/r17/tb.patch`` on top
+   Layout                  release 1.5's with cells moved  new layout at 937 ps, spare
+                           between Vt flavours             groups, then the Vt stage
+   Settings                ``flow/g1066.tcl``              ``flow/r17.tcl``
+   Sign-off configuration  ``signoff/cfu_leakage.toml``    ``signoff/cfu_r17.toml``
+   Build folder            ``build/leakage``               ``build/r17``
+   Views                   ``views/release-1.6``           ``views/release-1.7``
+   ======================  ==============================  ==================================
+
+19.2 RTL
+--------
+
+The changes are listed below by unit, with the section that states the
+rule. Each is given there as the design now behaves.
+
+.. table:: RTL changes of release 1.7
+
+   ==========  ===========================================================  =======
+   Unit        Change                                                       Section
+   ==========  ===========================================================  =======
+   fetch       ``burst_space`` comes from the slot flags, not from a        1.2
+               register one cycle behind them
+   qstate      A pick needs room for the picks in cycles 1 and 2 and        1.2
+               the burst delivered in this cycle
+   stage       Rotating choice among entries for the next staged read,      4.2
+               the next release and the next read-error report; a read
+               dropped on a stalled parse is chosen first again
+   regs        The answer (``cross_rdata``, ``cross_error``) has no         8.3
+               reset
+   apb         Assertion ``answer_held``: the answer does not change        8.3
+               between two APB edges while the acknowledge or its
+               synchronized copy is high (simulation only)
+   ==========  ===========================================================  =======
+
+Synthesis gives 38,913 cells by sign-off's count (release 1.5: 38,378).
+
+19.3 Tests
+----------
+
+The testbench patch adds three checks, each in a run that already covers
+its subject, so that the bench keeps its twelve runs. Each fails on release
+1.6's RTL and passes on release 1.7's (Run 025).
+
+.. table:: Tests of release 1.7's rules, Run 025
+
+   ======================  ================================  ==================================  ==================================
+   Rule                    Run and check                     Release 1.7                         Release 1.6
+   ======================  ================================  ==================================  ==================================
+   Burst rate (2.3)        ``arbitration``: AR handshake     2.000 cycles a burst for queues     2.498 cycles a burst over banks
+                           spacing over 236 of 240 bursts    640 to 643, 644/649/654/659 and
+                           of four urgent queues, one        660/662; 3.000 in one bank
+                           burst each, R beats 12 cycles     (664/668/672/676)
+                           after AR
+   Release bound (4.2)     Every run: commands of other      at most 36 (``config``), 22         1,117 (``random``), 1,886
+                           queues that leave while a         (``wz_reject``), 17 (``random``)    (``config``); delete pending
+                           command is free to go, limit 41;                                      5,885 cycles
+                           ``config``: 64 urgent queues,
+                           ``sr_ready`` at 15%, a delete
+                           under load
+   Answer at a core reset  ``reset_core``: 84 reads with     40 end with PSLVERR and data 0,     ``answer_held`` fails
+   (8.3)                   the core reset one core cycle     44 with their answer; the
+                           later each time; assertion        assertion holds
+                           ``answer_held`` in every run
+   ======================  ================================  ==================================  ==================================
+
+The limit of 41 is the bound of section 4.2 seen at the sub-request port:
+31 staged reads of other entries, 8 commands already past the choice (two
+staged reads in flight, a bypass holding its first beat, the command
+register, parse's two stages, split and the port register) and 2 reads
+that can start while the command's last beat enters staging. The delete
+of ``config`` stayed pending 1,279 cycles while 119 commands of other
+queues left, against a limit of 239 for its 4 staged commands.
+
+Sign-off's ``faults`` check plants each fault again, by a patch in
+``tests/faults`` that puts release 1.6's code back into the patched copy,
+and requires the run that tests it to fail: ``arbitration`` for the burst
+credit (2.498 cycles), ``config`` for the fixed order (52 commands ahead
+against 41) and ``reset_core`` for the answer reset (``answer_held``
+fails). The random test passes seeds 1 to 80 (``make r17-seeds``).
+
+19.4 Layout
+-----------
+
+Release 1.7 is laid out by the grade's stages with the settings of section
+17.6, in release 1.0's outline, pins and pin order, and two settings of
+its own in ``flow/r17.tcl``:
+
+- After the tree, each of fetch's 24 clock gates (the issue gate, the two
+  slot gates and their copies) is clocked behind a ``BUFx4`` of its own
+  and takes the SLVT version of its size. The tree clocks each gate ahead
+  of its registers, about 70 ps before the mean arrival from which the
+  ``axi_arready`` budget counts, and the enables from ``axi_arready`` pass
+  eight cells and the enable net to the copies. Without the setting the
+  layout missed by 26.8 ps after the tree and by 12.7 ps after routing,
+  where repair found nothing more. The buffer clocks the gate about 17 ps
+  later at SS, and the SLVT gate's enable setup is about 8 ps less. The 327
+  registers behind the gates keep over 80 ps on the AR outputs and over
+  240 ps on their inputs, and their FF hold is repaired as every other.
+- The hold repair of the ECO stage keeps 20 ps of setup on every path that
+  it pads. Padding under the 12 ps hold margin had put a 31 ps buffer on
+  ``u_ctx.next_tag[0]``, the end of a 24-gate path from ``alloc_tag``
+  launched 40 ps late and captured early, and took it to +3.5 ps.
+
+Timing placed the gates with an ideal clock, and a trial that gave them
+the tree's early edge already during placement met there (+30.1 ps) and
+missed by the same after the tree (-27.5 ps), because the enable net to the
+copies exists only after the split. It is not part of the flow.
+
+The spare groups are planned and placed by release 1.3's rules, as for
+release 1.5 (section 17.6). The table gives the flow's figures.
+
+.. table:: Layout of release 1.7, flow's figures, Run 025
+
+   ==============  ===========  ===========  ===========  ===========
+   Stage           SS setup     SS hold      FF setup     FF hold
+   ==============  ===========  ===========  ===========  ===========
+   Placement       +46.2 ps     -10.6 ps     +145.6 ps    -28.1 ps
+   Tree            +0.1 ps      +13.6 ps     +107.1 ps    +12.0 ps
+   Global route    +4.9 ps      +28.6 ps     +113.3 ps    +8.2 ps
+   Routed          +10.5 ps     -26.3 ps     +119.8 ps    -22.6 ps
+   ECO             +10.2 ps     +28.4 ps     +119.7 ps    +12.0 ps
+   Spare stage     +10.9 ps     +29.5 ps     +119.9 ps    +12.0 ps
+   ==============  ===========  ===========  ===========  ===========
+
+19.5 Vt stage
+-------------
+
+Release 1.6's stage (section 18) runs on release 1.7's spare-stage layout,
+with its kept classes, order, guards and fillers, and one more kept class:
+a cell that drives a net of 16 loads or more keeps its flavour. The
+stage's timer reads the slew of such long nets far under sign-off's: with
+``rebuffer198``, an INVx2 that drives the scan enable of 34 pins among
+fetch's gate copies, taken to RVT, it read 71 ps at the SE pin of slot 0's gate copy 7 where sign-off read
+323 ps against the pin's limit of 320 ps (271 ps with the LVT inverter). On sign-off's extraction
+the start has 25 ends under the 15 ps setup guard, all reached from
+``axi_arready``: 24 of fetch's free list and one slot's discard flag
+(worst +10.20 ps at ``u_fetch.free_q[31]``). Each of them keeps at least its start slack, as
+section 18.4 gives the guard, and every other end keeps 15 ps. A swap is
+taken back as soon as any end falls under its floor in the pass's timer,
+and the checks after every pass hold each end to it in both modes at SS
+and FF.
+
+.. table:: Passes of release 1.7's stage, Run 025
+
+   ===========  ===============  ==================  =========  =========  ==========
+   Pass         Cells swapped    Taken back          SS setup   FF hold    SS leakage
+   ===========  ===============  ==================  =========  =========  ==========
+   Start        .                .                   +10.20 ps  +10.79 ps  1.0601 mW
+   0 ports      4 to RVT         none                +10.20 ps  +10.92 ps  1.0601 mW
+   1 SLVT       8,858 to LVT     1,637 for setup     +10.82 ps  +10.92 ps  0.6502 mW
+   2 RVT        32,924 to RVT    7,367 for setup,    +11.38 ps  +11.47 ps  0.3335 mW
+                                 467 not tried
+   ===========  ===============  ==================  =========  =========  ==========
+
+Fillers then take their neighbours' flavour (175,096 fillers in 27,520
+runs). The final layout has 18 ends under 15 ps of setup at SS, each at
+or above its start.
+
+19.6 Results
+------------
+
+Run 025 signed off the final layout on the working build with 31 checks
+passed, antenna and levels not applicable, and ``record`` failing for want
+of the rows that the release run writes (Run 026). The figures are below,
+beside release 1.6's.
+
+.. table:: Results of release 1.7, sign-off and own scripts, Run 025
+
+   ====================================  ======================  ======================
+   Figure                                Release 1.6             Release 1.7
+   ====================================  ======================  ======================
+   Setup, func, SS, TT, FF               +15.9, +89.2, +126.9    +11.0, +83.4, +120.0
+                                         ps                      ps
+   Hold, func, SS, TT, FF                +29.9, +20.4, +11.1 ps  +31.2, +18.5, +11.5 ps
+   Shift setup, SS                       +5.09 ns                +5.21 ns
+   Clock, mean arrival at SS             265.5 ps                265.9 ps
+   Clock, latest at SS and FF            308.4, 189.4 ps         322.0, 196.4 ps
+   Clock skew at SS and FF, macros in    33.5, 24.8 ps           51.0, 35.1 ps
+   Worst clock slew                      38.5 ps                 37.7 ps
+   Power, TT, workload                   62.96 mW                63.16 mW
+   Static drop, worst rail               1.63%                   1.68%
+   Leakage, standard cells, TT and SS    0.0310, 0.2672 mW       0.0416, 0.3336 mW
+   SLVT, LVT, RVT cells                  1,332, 8,869, 34,407    2,116, 9,887, 32,928
+   Cells synthesized, placed             38,378, 44,608          38,913, 44,931
+   Utilization, start and final          52.23%, 53.91%          52.31%, 53.84%
+   Hold buffers                          2,702                   2,569
+   Trunk wire on M6 and M7               98.24% of 1,631 um      97.99% of 1,766 um
+   Bench, cycles a command, idle issue   7.5385, 8               7.5385, 8
+   ====================================  ======================  ======================
+
+The worst setup end is in fetch's free list, from ``axi_arready``. The
+latest arrival and the skew are above release 1.6's and within their
+limits of 350 and 80 ps. Padding, the
+reserved tracks, DRC, LVS and the router's markers are clean, and the
+hand-off SDC check reads no difference in either mode.
+
+19.7 Views
+----------
+
+The views of release 1.7 are written from its final layout by ``make
+r17-views`` and kept in ``views/release-1.7``, with the mask list against
+the Vt stage's start, the spare map and the checksums of the final DEF,
+GDS, netlist, SPEFs and SDCs, which ``make r17-check-release`` compares
+with a rebuild. The SPEFs are sign-off's extraction of the final layout,
+as for release 1.6. The abstract has release 1.0's outline, pins and pin
+order, and the Liberty models hold release 1.7's timing with the RVT
+cells inside.
+
+19.8 Not covered
+----------------
+
+The items of sections 10 and 18.9 stand for release 1.7. Besides them:
+
+- The bench runs the design with 32 tracker entries only, because a
+  sign-off bench does not override parameters. The rotating choice is
+  written for any depth, and the bound of section 4.2 is TRACKER_DEPTH - 1
+  staged reads, but a 16-entry build is neither synthesized nor simulated.
+- ``answer_held`` is an assertion in the RTL. Gate-level runs do not carry
+  it, and the netlists are held to the RTL by the equivalence check.
+- Release 1.7's ends reached from ``axi_arready`` in fetch's free list
+  keep 10.2 to 15 ps of setup at SS, under the 15 ps that the Vt
+  stage keeps elsewhere. They meet sign-off; a top that extracts the block
+  again with another tool must judge them with section 18.8's difference
+  of extraction in mind.

@@ -72,3 +72,23 @@ routed report left ``axi_arready`` 54.8 ps short at fetch's clock-gate
 enables, and the layout met it without an RTL change by splitting those
 gates, barring the DC gates and synthesis at high effort (Run 021). The
 AR handshake at the port is release 1.4's.
+
+Release 1.6
+===========
+
+Release 1.6 changes no RTL. It changes cell masters in release 1.5's
+layout (Run 023).
+
+Release 1.7
+===========
+
+Release 1.7 changes the RTL by a patch on release 1.4's patched copy
+(``eco/r17/rtl.patch``), for three failing rules of the requirements and
+the interface: the burst rate over banks (fetch's free-slot count and
+queue state's room count), the wait of a staged command that is free to go
+(rotating choice in ``cfu_stage``) and the APB answer at a core reset (no
+reset on the answer in ``cfu_regs``). Each reason is a test that fails on
+release 1.6's RTL (CFU specification, section 19.3). ``eco/r17/check.patch``
+adds the assertion ``answer_held`` to ``cfu_apb``, and ``eco/r17/tb.patch``
+the tests. The patched copy passes its bench, coverage and mutants in CI
+and in sign-off (Run 025, Run 026).
