@@ -79,6 +79,22 @@ cfu_nswp,setup_slack_ns,0.078738
 cfu_nswp,synth_cells,38198
 cfu_nswp,timed_endpoints,35862
 cfu_nswp,wire_length_um,464850
+cfu_r17,bench_cycles_per_command,7.5385
+cfu_r17,bench_idle_issue_cycles,8
+cfu_r17,bench_reissue_gap_cycles,4
+cfu_r17,cell_area_um2,6623.78
+cfu_r17,core_area_um2,35777.6
+cfu_r17,die_area_um2,36279.7
+cfu_r17,excepted_endpoints,336
+cfu_r17,exceptions,14
+cfu_r17,hold_slack_ns,0.011468
+cfu_r17,max_delays_ns,10.937
+cfu_r17,period_ns,0.937
+cfu_r17,power_mw,63.1576
+cfu_r17,setup_slack_ns,0.011029
+cfu_r17,synth_cells,38913
+cfu_r17,timed_endpoints,35936
+cfu_r17,wire_length_um,494037
 cfu_spare,bench_cycles_per_command,7.5397
 cfu_spare,bench_idle_issue_cycles,8
 cfu_spare,bench_reissue_gap_cycles,8
