@@ -17,7 +17,7 @@ clone in a release run of its own, which the run records keep.
    =======  ==================  ==========  =========================================  ============================  =======
    Release  Commit              Core clock  Content                                    Sign-off configuration        Run
    =======  ==================  ==========  =========================================  ============================  =======
-   1.7      ``2208324``         0.937 ns    Release 1.6's function with three RTL      ``signoff/cfu_r17.toml``      Run 026
+   1.7      ``be2625b``         0.937 ns    Release 1.6's function with three RTL      ``signoff/cfu_r17.toml``      Run 026
                                             faults mended, in a new layout
    1.6      ``41dbb54``         0.937 ns    Release 1.5's layout with its cells moved  ``signoff/cfu_leakage.toml``  Run 024
                                             between Vt flavours in place
@@ -102,6 +102,14 @@ run writes. ``frozen`` keeps release 1.0's pins, pin order and outline,
 ``faults`` catches each of the three faults by its run, and every own
 script passed on the final layout, the project's equivalence check once
 its merge of gate copies followed inverters as well as buffers.
+
+Release 1.7 is commit ``be2625b``. In Run 026, ``make signoff`` on a clean
+clone of ``2208324`` rebuilt it from synthesis and gave SIGNOFF PASS with
+31 checks passed (antenna, levels and record not applicable, the record
+written), with every figure equal to the working build's. The clone took
+the equivalence check's merge fix (``9314ef3``) before its own scripts,
+which all passed; ``be2625b`` adds the recorded rows. ``signoff run
+--release`` was not run for release 1.7.
 
 1.3 Closed in this release
 --------------------------

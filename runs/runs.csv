@@ -24,3 +24,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 023,2026-12-25,e60f3f5,Vt swap ECO on release 1.5: ports to RVT then 8694 SLVT to LVT and 34374 LVT to RVT under the guards; working-build sign-off (30 passed; record not yet written),0.016,0.000,0.011,0,0,19289,44608
 024,2026-12-26,41dbb54,release 1.6: make signoff (seven releases; restarted once in the same clone) and --release on a clean clone (PASS),0.016,0.000,0.011,0,0,19289,44608
 025,2026-12-26,2208324,release 1.7: mended RTL laid out anew with fetch's gates behind a buffer each and the Vt stage; working-build sign-off (31 passed; record not yet written),0.011,0.000,0.011,0,0,19263,44931
+026,2026-12-26,be2625b,release 1.7: make signoff on a clean clone (SIGNOFF PASS; own scripts pass; --release not run),0.011,0.000,0.011,0,0,19263,44931
