@@ -311,7 +311,7 @@ scrubbing, and for one cycle when a context write has waited one cycle.
 All registers are 32 bits wide at word addresses and live in the core domain.
 Every APB access crosses to the core through a four-phase handshake. A
 register access takes 7 APB cycles, the setup cycle and six more, and a queue
-operation 8 or more. An access while the core is in reset or scrubbing, or to
+operation 7 or more. An access while the core is in reset or scrubbing, or to
 an address not listed, ends with ``apb_pslverr`` 1, writes nothing and reads
 0. Bits not listed read 0 and ignore writes. A write to a read-only register
 is ignored and a read of ``NS_CMD`` returns 0, both with ``apb_pslverr`` 0.
