@@ -142,14 +142,15 @@ include flow/wzr.mk
 include flow/g1066.mk
 include flow/leakage.mk
 include flow/r17.mk
+include flow/r18.mk
 
 # -----------------------------------------------------------------------------
-# Sign-off of release 1.7
+# Sign-off of release 1.8
 # -----------------------------------------------------------------------------
 
-# Release 1.7 from synthesis on, in a clean checkout, with release 1.0's
+# Release 1.8 from synthesis on, in a clean checkout, with release 1.0's
 # floorplan first for the pins that every release keeps. The earlier
 # releases keep their own targets, outside this run.
 signoff:
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/2_floorplan.odb
-	$(MAKE) --no-print-directory r17-signoff
+	$(MAKE) --no-print-directory r18-signoff

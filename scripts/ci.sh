@@ -40,13 +40,13 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 export QT_QPA_PLATFORM=offscreen
 
 step bench        signoff_step signoff/cfu.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-bench
-step r17_source   make r17-source
-step r17_bench    signoff_step signoff/cfu_r17.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-r17
-step r17_seeds    make r17-seeds
-step r17_place    make r17-place
-step r17_floorplan make r17-check-floorplan
-step r17_equivalence make r17-place-equivalence
-step r17_early    make r17-early
+step r18_source   make r18-source
+step r18_bench    signoff_step signoff/cfu_r18.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-r18
+step r18_seeds    make r18-seeds
+step r18_place    make r18-place
+step r18_floorplan make r18-check-floorplan
+step r18_equivalence make r18-place-equivalence
+step r18_early    make r18-early
 step place        make synth place
 step floorplan    make check-floorplan
 step check_cases  make test-checks
