@@ -124,6 +124,26 @@ foreach {pattern cell} [setting clock_gate_delay {}] {
     puts "cts: $matched gates of $pattern behind a $cell"
 }
 
+# Likewise chosen registers, behind one buffer for those of each clock net.
+foreach {pattern cell} [setting register_clock_delay {}] {
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {[is_clock_gate $inst] || ![string match $pattern [$inst getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        dict lappend groups [[$clock_pin getNet] getName] [get_pins [$inst getName]/CLK]
+    }
+    if {![dict size $groups]} { error "cts: register_clock_delay: $pattern matches no register" }
+    set registers 0
+    dict for {net pins} $groups {
+        incr delayed
+        incr registers [llength $pins]
+        insert_buffer -buffer_cell $cell -load_pins $pins \
+            -buffer_name gate_delay_$delayed -net_name gate_delay_net_$delayed
+    }
+    puts "cts: $registers registers of $pattern behind [dict size $groups] of $cell"
+}
+
 # -----------------------------------------------------------------------------
 # Macro clock pins
 # -----------------------------------------------------------------------------
