@@ -22,8 +22,8 @@ The two models, measured on the project machine, are summarized below.
 ==========  ==================  ==========  ===========  ========  ==========
 Model       File                States      Rules fired  Run time  Peak memory
 ==========  ==================  ==========  ===========  ========  ==========
-Messages    cfu_messages.m      5,015,648   22,985,912   90 s      308 MB
-State loop  cfu_state_loop.m    4,913,784   14,920,283   261 s     264 MB
+Messages    cfu_messages.m      5,015,648   22,985,912   95 s      308 MB
+State loop  cfu_state_loop.m    4,393,843   13,119,409   244 s     244 MB
 ==========  ==================  ==========  ===========  ========  ==========
 
 Run times include the liveness proof, which takes about three quarters of
@@ -105,8 +105,10 @@ the registered `next`, and not in the cycle after another pick started.
 The operations are the pick, the doorbell RMW, the link RMW of a ring edit,
 and the link-only read of the delete walk. In each bank the start is chosen
 freely among the ready requests, and a cycle may start nothing, which stands
-for the slot taken by another class or by APB. A link RMW that is ready is
-never passed over.
+for the slot taken by another class or by APB. A pick and a doorbell never
+start in the same cycle. A link RMW that is ready is passed over only for a
+pick: it never starts in a cycle in which a pick starts, nor on a bank whose
+pick is in cycle 1, and otherwise it starts.
 
 The class registers are `cur`, `next`, the edit table and the walk state.
 The queue word holds the link, the count of entries (0 to 2, one taken per
@@ -132,8 +134,10 @@ Deletes in progress         1
 Invariants require that the corrected links from `cur` form one cycle that
 holds exactly the listed queues, that `next` is the corrected successor of
 `cur`, that the listed bit of a word agrees with the ring except for a queue
-pending delete, and that a deleted queue is neither listed, `cur`, `next`
-nor the target of a pick. A pick asserts that its queue is listed, valid and
+pending delete, that a deleted queue is neither listed, `cur`, `next`
+nor the target of a pick, and that a queue has at most one edit whose link
+write has not started. Each link write asserts that it carries the newest
+edit of its entry. A pick asserts that its queue is listed, valid and
 has work. Fairness is checked from the side of queue 0: no other queue is
 picked twice while queue 0 stays listed without a pick. The walk asserts
 that it never ends its search while the deleted queue is listed. A liveness
@@ -150,7 +154,12 @@ accesses to queue words, the reset scrub, SEC-DED and the doorbell and APB
 aging counters are left out, and the free choice of start covers every
 priority order they can give. Fairness is observed for one queue, and the
 edit table has 3 entries, because with fairness observed for every pair and
-4 entries the run took 9 minutes (9.2 million states).
+4 entries the run took 9 minutes (9.2 million states). A doorbell arrives
+only for a valid queue, though it can still meet a queue whose delete
+completes while it waits, because with the link priority and the merge of
+section 5.3 the full model took 377 s (6.2 million states). The design's
+rule that a pick waits while a delete walk read is requested is not
+modelled, so the model allows more orders there than the design.
 
 4 Running
 =========
@@ -230,9 +239,15 @@ The decisions are the following.
     which its link write takes place, so a read that sampled the old word
     and returns in that cycle is still corrected. Retiring it at the start
     of that cycle lets the delete walk read a stale link.
-11. Link RMWs start in table order, at most one a cycle, ahead of picks and
-    doorbells in their bank. The writes then land in table order and the
-    newest entry for a queue is the one applied.
+11. Link RMWs start in table order, at most one a cycle, ahead of doorbells
+    and walk reads in their bank, but never in a cycle in which a pick
+    starts or on a bank whose pick is in cycle 1. The writes then land in
+    table order and the newest entry for a queue is the one applied. An
+    edit on a queue whose entry has not started its write replaces that
+    entry's link and takes no entry, so a queue has at most one entry
+    waiting. A write takes its link when it starts, and a merge into an
+    entry whose write has started loses the edit (fault 6). A merge counts
+    as an edit of its class for the restart of the delete walk.
 12. A pick, a doorbell RMW or a walk read starts only while the edit table
     has a free entry for it and for every such operation already in flight,
     because a decision in cycle 2 cannot wait. With 4 entries and no such
@@ -325,6 +340,10 @@ loop 3   ring holds an unlisted queue        ring {Q}, delete Q, walk reads Q.li
 loop 4   queue served twice in a round       a queue left with work is picked again at once
 loop 5   deleted queue left in the ring      ring Q, C, B with B's last pick in flight, walk
                                              starts at B, B removed, walk rewrites B.link
+loop 6   link write lost an edit             ring {1}, doorbell 0 inserts (1.link = 0), pick
+                                             of 1 removes it (0.link = 0), both writes
+                                             start, doorbell 2 inserts after 0 and merges
+                                             into the started write, 2 drops out of the ring
 =======  ==================================  ====================================================
 
 The sequences below must each become a directed test in the testbench. The

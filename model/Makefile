@@ -16,7 +16,7 @@ MEMORY_KB   = 6291456
 MODELS = cfu_messages cfu_state_loop
 FAULTS = cfu_messages-1 cfu_messages-2 cfu_messages-3 \
          cfu_state_loop-1 cfu_state_loop-2 cfu_state_loop-3 cfu_state_loop-4 \
-         cfu_state_loop-5
+         cfu_state_loop-5 cfu_state_loop-6
 
 .PHONY: all check faults clean
 .SECONDARY:

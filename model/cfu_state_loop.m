@@ -15,7 +15,8 @@ const
   -- Fault variants: 1 link reads not corrected by the edit table, 2 newcomer
   -- does not become cur, 3 delete walk never restarts, 4 a queue left with
   -- work is picked again at once, 5 walk restarts only on edits that land
-  -- where it stands or has been.
+  -- where it stands or has been, 6 an edit merges into an entry whose link
+  -- write has started.
   FAULT  : 0;
 
 type
@@ -211,22 +212,31 @@ begin
   return EDITS;
 end;
 
-function link_ready(b : bank_t) : boolean;
-var e : fill_t;
+function pick_in_cycle1(b : bank_t) : boolean;
 begin
-  e := link_head();
-  if e = EDITS then return false; end;
-  return port_free(b) & bank_of(table[e].target) = b & !rmw_on(table[e].target);
+  if pipe[b].s1.busy then
+    return pipe[b].s1.kind = PICK;
+  end;
+  return false;
 end;
 
 function pick_in_stage1() : boolean;
 begin
   for b : bank_t do
-    if pipe[b].s1.busy then
-      if pipe[b].s1.kind = PICK then return true; end;
-    end;
+    if pick_in_cycle1(b) then return true; end;
   end;
   return false;
+end;
+
+-- A link write keeps off a bank whose pick is in cycle 1, because its own
+-- write would fall on the edge where that bank could start the next pick.
+function link_ready(b : bank_t) : boolean;
+var e : fill_t;
+begin
+  e := link_head();
+  if e = EDITS then return false; end;
+  return port_free(b) & bank_of(table[e].target) = b & !rmw_on(table[e].target) &
+         !pick_in_cycle1(b);
 end;
 
 function pick_ready(b : bank_t) : boolean;
@@ -256,14 +266,18 @@ begin
   return port_free(b) & bank_of(walk_target()) = b;
 end;
 
-function allowed(b : bank_t; choice : start_t) : boolean;
+-- Picks rank above link writes, and a link write waits for a cycle in
+-- which no bank starts a pick.
+function allowed(b : bank_t; choice : start_t; picking : boolean) : boolean;
+var link : boolean;
 begin
+  link := link_ready(b) & !picking;
   switch choice
-    case IDLE:           return !link_ready(b);
-    case START_LINK:     return link_ready(b);
-    case START_PICK:     return !link_ready(b) & pick_ready(b);
-    case START_DOORBELL: return !link_ready(b) & doorbell_ready(b);
-    case START_WALK:     return !link_ready(b) & walk_ready(b);
+    case IDLE:           return !link;
+    case START_LINK:     return link;
+    case START_PICK:     return pick_ready(b);
+    case START_DOORBELL: return !link & doorbell_ready(b);
+    case START_WALK:     return !link & walk_ready(b);
   end;
   return false;
 end;
@@ -311,20 +325,36 @@ begin
   end;
 end;
 
+-- An edit on a queue whose entry is not yet issued replaces that entry's
+-- link in place. Starts run ahead of stage 2 in the clock, so the issued flag
+-- already covers a write that starts in this cycle.
 procedure push_edit(target : queue_t; link : queue_t; removed : qref_t);
+var slot : fill_t;
 begin
-  assert edits < EDITS "edit table overflow";
-  table[edits].target := target;
-  table[edits].link   := link;
-  table[edits].issued := false;
-  edits := edits + 1;
+  slot := EDITS;
+  for e : edit_t do
+    if e < edits then
+      if table[e].target = target & (!table[e].issued | FAULT = 6) then slot := e; end;
+    end;
+  end;
+
+  if slot = EDITS then
+    assert edits < EDITS "edit table overflow";
+    table[edits].target := target;
+    table[edits].link   := link;
+    table[edits].issued := false;
+    edits := edits + 1;
+  else
+    table[slot].link := link;
+  end;
   note_edit(target, removed);
 end;
 
 procedure pop_edit(target : queue_t; link : queue_t);
 begin
   assert edits > 0 & table[0].issued "link write without an edit";
-  assert table[0].target = target & table[0].link = link "link writes out of order";
+  assert table[0].target = target "link writes out of order";
+  assert table[0].link = link "link write lost an edit";
   for e : edit_t do
     if e + 1 < edits then
       table[e] := table[e + 1];
@@ -652,17 +682,24 @@ begin
   return n;
 end;
 
+-- A pick and a doorbell never start in the same cycle
 ruleset c0 : start_t; c1 : start_t do
   rule "clock"
-    allowed(0, c0) & allowed(1, c1) & edits + editors(c0, c1) <= EDITS
+    allowed(0, c0, c0 = START_PICK | c1 = START_PICK) &
+    allowed(1, c1, c0 = START_PICK | c1 = START_PICK) &
+    !(c0 = START_PICK & c1 = START_DOORBELL) &
+    !(c0 = START_DOORBELL & c1 = START_PICK) &
+    edits + editors(c0, c1) <= EDITS
   ==>
     clock(c0, c1);
   end;
 end;
 
+-- Doorbells arrive only for valid queues, to keep the state small. A doorbell
+-- still meets a deleted queue when the delete completes while it waits.
 ruleset q : queue_t do
   rule "doorbell arrives"
-    !db_valid
+    !db_valid & mem[q].valid
   ==>
     db_valid := true;
     db_queue := q;
@@ -751,6 +788,13 @@ invariant "ring is one cycle of the listed queues"
 invariant "cur is the predecessor of next"
   (cur = NONE) = (next = NONE) &
   (cur != NONE -> next = true_link(cur));
+
+invariant "one unissued edit per queue"
+  forall e : edit_t do
+    forall f : edit_t do
+      e < f & f < edits & table[e].target = table[f].target -> table[e].issued
+    end
+  end;
 
 invariant "listed bit follows the ring"
   forall q : queue_t do
