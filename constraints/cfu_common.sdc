@@ -43,8 +43,15 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # port_budget only after the case analysis of the mode.
 source /opt/signoff/sdc.tcl
 
+# A flow step that judges a change against its own start may name the
+# register that the start's budgets counted from (cfu_reference_pin), so that
+# another choice near the mean does not read as a change. Sign-off names none.
 proc port_budget {pattern clock budget {extra {}}} {
-    set outside [at_mean_arrival $clock]
+    if {[info exists ::cfu_reference_pin($clock)]} {
+        set outside [list -clock $clock -reference_pin [get_pins $::cfu_reference_pin($clock)]]
+    } else {
+        set outside [at_mean_arrival $clock]
+    }
     set inputs  [get_ports -quiet -filter "direction == input" $pattern]
     set outputs [get_ports -quiet -filter "direction == output" $pattern]
     if {![llength $inputs] && ![llength $outputs]} { error "port_budget: $pattern matches no port" }

@@ -34,6 +34,7 @@ LEAKAGE_PORT_GUARD  := 12
 LEAKAGE_PORT_MARGIN := 1
 LEAKAGE_KEEP_FANOUT :=
 LEAKAGE_GUARDS      := LEAKAGE_KEPT=$(LEAKAGE_KEPT) LEAKAGE_HOLD_GUARD=$(LEAKAGE_HOLD_GUARD) LEAKAGE_PORT_GUARD=$(LEAKAGE_PORT_GUARD) \
+                       LEAKAGE_REFERENCE=$(LEAKAGE_DIR)/reference \
                        $(if $(LEAKAGE_KEEP_FANOUT),LEAKAGE_KEEP_FANOUT=$(LEAKAGE_KEEP_FANOUT)) \
                        FLOW_RESULTS=$(LEAKAGE_RESULTS) FLOW_REPORTS=$(LEAKAGE_REPORTS) FLOW_THREADS=$(LEAKAGE_THREADS)
 LEAKAGE_COMMON      := flow/leakage_common.tcl constraints/cfu_common.sdc constraints/cfu_g1066_func.sdc constraints/cfu_g1066_shift.sdc
@@ -95,7 +96,7 @@ $(LEAKAGE_REPORTS)/count.rpt: $(LEAKAGE_RC)/SS.spef $(LEAKAGE_KEPT) flow/leakage
 	for corner in SS FF; do \
 	    $(LEAKAGE_GUARDS) LEAKAGE_DB=$(LEAKAGE_START)/final.odb LEAKAGE_CORNER=$$corner LEAKAGE_MODE=func \
 	    LEAKAGE_SPEF=$(LEAKAGE_RC)/$$corner.spef LEAKAGE_SETUP_GUARD=15 LEAKAGE_CHECK=$(LEAKAGE_BEFORE)_func_$$corner \
-	    LEAKAGE_BASELINE_OUT=$(LEAKAGE_DIR)/hold_base_$$corner.txt LEAKAGE_SETUP_BASELINE_OUT=$(LEAKAGE_DIR)/setup_base_$$corner.txt \
+	    LEAKAGE_BASELINE_OUT=$(LEAKAGE_DIR)/hold_base_$$corner.txt LEAKAGE_SETUP_BASELINE_OUT=$(LEAKAGE_DIR)/setup_base_$$corner.txt LEAKAGE_REFERENCE_WRITE=1 \
 	        $(LAYOUT) -log $(LEAKAGE_REPORTS)/$(LEAKAGE_BEFORE)_func_$$corner.log flow/leakage_check.tcl > /dev/null || exit 1; \
 	done
 	$(LEAKAGE_GUARDS) LEAKAGE_DB=$(LEAKAGE_START)/final.odb LEAKAGE_CORNER=SS LEAKAGE_MODE=func LEAKAGE_SPEF=$(LEAKAGE_RC)/SS.spef \

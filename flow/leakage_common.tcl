@@ -36,6 +36,26 @@ set spef $::env(LEAKAGE_SPEF)
 if {![file readable $spef]} { error "leakage: no parasitics in $spef" }
 read_spef $spef
 
+# Port budgets count from the register nearest the mean clock arrival. A
+# swap elsewhere can move the mean by a hundredth of a picosecond and that
+# choice to a register whose clock path, and so whose reconvergence credit,
+# differs by several picoseconds. The start's session writes its choice for
+# the mode and corner, and every later session of the stage counts from the
+# same register.
+set reference ""
+if {[info exists ::env(LEAKAGE_REFERENCE)]} { set reference $::env(LEAKAGE_REFERENCE)_${mode}_$corner.txt }
+set write_reference [expr {$reference ne "" && [info exists ::env(LEAKAGE_REFERENCE_WRITE)]}]
+array unset ::cfu_reference_pin
+if {$reference ne "" && !$write_reference && [file exists $reference]} {
+    set in [open $reference]
+    foreach line [split [read $in] \n] {
+        if {$line eq ""} continue
+        if {![regexp {^(\S+) (\S+)$} $line -> clock pin]} { error "leakage: unreadable line in $reference: $line" }
+        set ::cfu_reference_pin($clock) $pin
+    }
+    close $in
+}
+
 set ::clock_tree_built 1
 switch -- $mode {
     func    { read_sdc constraints/cfu_g1066_func.sdc }
@@ -43,6 +63,17 @@ switch -- $mode {
     default { error "leakage: no constraints for mode $mode" }
 }
 set_propagated_clock [all_clocks]
+
+if {$write_reference} {
+    set out [open $reference w]
+    foreach clock {core_clk apb_clk} {
+        set words [at_mean_arrival $clock]
+        set at [lsearch $words -reference_pin]
+        if {$at < 0} { error "leakage: no reference register for $clock" }
+        puts $out "$clock [get_full_name [lindex $words [expr {$at + 1}]]]"
+    }
+    close $out
+}
 
 set block [ord::get_db_block]
 
