@@ -915,3 +915,50 @@ release run.
      - Drivers of nets with 16 loads or more keep their flavour in release
        1.7's stage.
      - Run 025: sign-off's ``electrical`` check on the final layout.
+
+11 Release 1.8
+==============
+
+Release 1.8 answers one fault of release 1.7's RTL, the pick rate when
+each pick empties its queue (CFU specification, section 20). The fault and
+the findings that the work on it raised are below. Run 027 is the work on
+the working build.
+
+.. list-table:: Findings on release 1.8
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - N1
+     - Picks that each empty their queue issued AR 3.25 cycles apart over
+       banks and 4 in one bank, not 2 and 3. Every removal rewrote the
+       link of the same ``cur`` with an entry and a link RMW of its own,
+       and those writes went one at a time through its bank, ahead of
+       picks there.
+     - High
+     - An edit on a queue with an entry not yet started takes over that
+       entry's link (section 3.3). A link write yields to a starting pick
+       and to the bank of the pick in cycle 1 (sections 2.2 and 2.3).
+     - ``arbitration``: every gap 2 over banks with bursts of 1 and of 4,
+       every gap 3 in one bank; faults ``link_first`` and
+       ``unmerged_edits`` fail it.
+   * - N2
+     - The release 1.7 comment and window of the burst-rate check left out
+       the round that empties each queue, because of this fault.
+     - Low
+     - The comment now names the new check, which covers that round.
+     - ``arbitration_empty_rate``.
+   * - N3
+     - With release 1.7's settings the new layout ended its ECO 10.3 ps
+       short at ten ends from ``axi_arready`` in fetch, where sizing and
+       buffering found no more. A tree setting of skew on purpose and a
+       higher area price for the ECO's repair gained nothing.
+     - Medium
+     - The registers that capture the ready in its cycle, and the slot
+       gates, are clocked about 17 ps later behind a buffer (section
+       20.4).
+     - Run 027: routed +13.1 ps, ECO +10.3 ps at SS.

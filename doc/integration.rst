@@ -1554,3 +1554,106 @@ on the worst rail with release 1.2's bump map. Only the SLVT and LVT
 implant masks differ between the Vt stage's start and the final layout
 (``views/release-1.7/mask_list.txt``); every mask differs from release
 1.6's, since the layout is new.
+
+16 Release 1.8
+==============
+
+Release 1.8 is release 1.7's function with its pick rate over emptied
+queues mended, in a new layout at 0.937 ns with release 1.0's outline,
+pins and pin order, so it replaces any earlier release in the chip
+floorplan (CFU specification, section 20). Ports, registers, period, port
+budgets and reset lengths are release 1.7's. One behaviour at the ports
+differs from release 1.7's: bursts whose picks fall in different banks
+issue one every two cycles on AR, and one every three cycles in one bank,
+also when each pick empties its queue (release 1.7: 3.25 and 4 cycles).
+
+The figures below are from Run 027, the working build and its sign-off.
+
+16.1 Clock and ports
+--------------------
+
+The tree is release 1.8's own. The chip balances its interface registers
+to the mean arrival below.
+
+.. table:: Register clock arrival in ps, release 1.8, sign-off and clock report of Run 027
+
+   ========  ======  =====  ==========================  ===========================
+   Clock     Corner  Mean   Latest, macros included      Skew, macros included
+   ========  ======  =====  ==========================  ===========================
+   core_clk  SS      269.5  343.2                       72.3
+   core_clk  FF      165.6  210.7                       47.2
+   apb_clk   SS      95.8   106.6                       4.4
+   apb_clk   FF      56.5   63.3                        3.7
+   ========  ======  =====  ==========================  ===========================
+
+The worst clock slew is 36.9 ps. Fetch's 24 clock gates stand behind a
+buffer each and its slot gates behind two, and its slot flags, write
+pointer and free list behind one for each clock net, so those registers
+are clocked later than the tree alone would clock them and the latest
+arrival and the skew are above release 1.7's. Sign-off reads the block's
+setup at +9.7 ps at SS (at an enable of fetch's issue gate, from
+``axi_arready``), +80.0 ps at TT and +118.1 ps at FF, and its hold at
++33.2, +20.0 and +11.1 ps. The port budgets are those of section 13 and
+are met at every corner.
+
+16.2 Scan and spares
+--------------------
+
+The eight chains are cut from release 1.8's own tree. Their lengths are
+release 1.7's, but their order is new, so the chip's test program must
+take release 1.8's chain order from its netlist.
+
+.. table:: Scan chains of release 1.8, scan chain report of Run 027
+
+   =====  ======  ========  =======
+   Chain  Flops   Clock     Inverts
+   =====  ======  ========  =======
+   0 - 5  1,148   core_clk  no
+   6      1,142   core_clk  no
+   7      90      apb_clk   no
+   =====  ======  ========  =======
+
+The 47 spare groups (611 spare cells and 47 tie cells, 94 spare flops) are
+planned on release 1.8's own layout by release 1.3's rules. Every spare is
+idle, and the map is in ``views/release-1.8/spare_map.txt``. Its names are
+release 1.8's own, unrelated to release 1.7's groups.
+
+16.3 Views
+----------
+
+Release 1.8 has views of its own, built from its final layout, with the
+mask list, the spare map and the checksums of its final DEF, GDS, netlist,
+SPEFs and SDCs, which ``make r18-check-release`` compares with a rebuild.
+
+.. table:: Views of release 1.8
+
+   =========================  ==================================================
+   Item                       Release 1.8
+   =========================  ==================================================
+   Final layout               new layout of release 1.8's RTL at 937 ps with
+                              44 spare groups, then the Vt stage (Run 027)
+   Built and checked by       ``make r18-views``
+   Build folder               ``build/r18/leakage/views``
+   Committed LEF and Liberty  ``views/release-1.8``, with ``spare_map.txt``
+                              and ``mask_list.txt``
+   Sign-off configuration     ``signoff/cfu_r18.toml``
+   =========================  ==================================================
+
+Its abstract has release 1.0's outline, pins and pin order, and its
+obstructions are those of its own layout. The Liberty models hold release
+1.8's timing with its RVT, LVT and SLVT cells inside and must not be mixed
+with another release's. A top that times the block flat with its netlist
+must load the kit's RVT, LVT and SLVT libraries at every corner. The
+hand-off SPEFs are sign-off's extraction of the final layout.
+
+16.4 Leakage and power
+----------------------
+
+The standard cells leak 0.0423 mW at TT and 0.3375 mW at SS, within the
+targets of 0.097 and 0.70 mW, and 1.21 mW at TT with the macros' typical
+view. Power is 63.20 mW at TT on the workload, of which the macros'
+assumed 5.34 mW each give 52.93 mW, and the static drop is 1.68% on the
+worst rail with release 1.2's bump map. Only the SLVT and LVT implant
+masks differ between the Vt stage's start and the final layout
+(``views/release-1.8/mask_list.txt``); every mask differs from release
+1.7's, since the layout is new.

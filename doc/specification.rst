@@ -258,7 +258,9 @@ from its ring.
 Each bank takes at most one start per cycle, and only when it is not
 writing at the end of that cycle. The requests are ranked as below. Picks
 and doorbells never start in the same cycle, and two aging rules keep
-doorbells and APB accesses from being shut out.
+doorbells and APB accesses from being shut out. A ring link update never
+starts in a cycle in which a pick starts, in any bank, so it takes the
+cycles between picks.
 
 .. table:: Bank request priority
 
@@ -266,11 +268,14 @@ doorbells and APB accesses from being shut out.
    Rank  Request               Note
    ====  ====================  ===================================================
    1     Reset scrub           After a core reset only, 256 cycles
-   2     Ring link update      Oldest in-flight edit first (section 3.3)
-   3     Delete walk read      Link-only read, not while a pick or doorbell is in
+   2     Pick                  At most every second cycle, only with room in the
+                               edit table and the burst queue, and not while a
+                               delete walk read waits
+   3     Ring link update      Oldest edit not yet started (section 3.3), not in
+                               a cycle in which a pick starts and not on the bank
+                               of a pick in cycle 1
+   4     Delete walk read      Link-only read, not while a pick or doorbell is in
                                cycle 1
-   4     Pick                  At most every second cycle, only with room in the
-                               edit table and the burst queue
    5     Doorbell              Holds off picks after waiting 4 cycles
    6     Slow RMW              APB queue operation or read-error failed bit.
                                After waiting 8 cycles it holds off every other
@@ -284,13 +289,23 @@ request reaching the core (CFU ports, registers and ordering, section 5).
 -------------
 
 A pick can start every second cycle, because the successor in the class ring
-is known at the end of cycle 1, and a doorbell can start in the cycle
-between. A pick in the bank of the previous pick waits one cycle more,
-because that bank writes at the edge that ends cycle 2. The unit therefore
-issues one burst every two cycles while successive picks fall in different
-banks, and one every three cycles while they fall in one bank. The pick
-after one that empties its queue can start a few cycles later, while the
-emptied queue leaves its class ring (section 3.2).
+is known at the end of cycle 1, and a doorbell or a ring link update can
+start in the cycle between. A pick in the bank of the previous pick waits
+one cycle more, because that bank writes at the edge that ends cycle 2. The
+unit therefore issues one burst every two cycles while successive picks fall
+in different banks, and one every three cycles while they fall in one bank,
+whether or not each pick empties its queue.
+
+A link update never delays a pick. It starts only in a cycle without a pick
+start and not on the bank of the pick in cycle 1, so its write lands
+between two pick starts of that bank. The removals of a run of picks that
+empty their queues all rewrite the link of the same ``cur`` and share one
+entry of the edit table (section 3.3), so they need one link write at a
+time, and while the picks stay in one bank that write waits until they
+stop. Edits on different queues, such as the insertions of doorbells
+arriving while picks run, need a write each. They share the cycles between
+picks with the doorbells, and when they come faster than those cycles allow
+the edit table fills and picks wait for it.
 
 3 Class rings
 =============
@@ -344,6 +359,10 @@ decided until the end of the cycle in which the bank writes it.
 * Every link that a bank read returns is replaced by the newest edit in the
   table for that queue, or by an edit decided in the same cycle.
 * Every later edit is computed from that corrected view.
+* An edit whose target has an entry whose link write has not started, and
+  does not start in the same cycle, replaces that entry's link and takes no
+  entry of its own. A link write takes its value when it starts. A queue
+  therefore has at most one entry waiting, behind at most one in its write.
 * Edits are written in the order they entered the table, and at most one
   edit is decided in any cycle.
 * A pick or doorbell starts only while the edits already in the table, plus
@@ -2949,6 +2968,15 @@ After each pass the stage checks every guard in both modes at SS and FF,
 each in a session of its own, and compares each end's hold with release
 1.5's where that was under 20 ps. A check that fails stops the stage.
 
+Port budgets count from the register whose clock arrives nearest the mean
+arrival, chosen when the constraints are read. A swap can move the mean by
+a hundredth of a picosecond and the choice to a register whose clock path,
+and so whose reconvergence credit against the port's own registers, differs
+by several picoseconds. The stage's start therefore writes the register
+that its functional constraints chose at SS and at FF, and every pass and
+check of the stage counts the budgets from the same register. Sign-off
+makes its own choice on the final layout.
+
 18.5 Count and estimate before the stage
 ----------------------------------------
 
@@ -3491,3 +3519,222 @@ The items of sections 10 and 18.9 stand for release 1.7. Besides them:
   stage keeps elsewhere. They meet sign-off; a top that extracts the block
   again with another tool must judge them with section 18.8's difference
   of extraction in mind.
+
+20 Release 1.8, pick rate over emptied queues
+=============================================
+
+20.1 Change
+-----------
+
+Release 1.8 is release 1.7's function with the pick rate of section 2.3
+met also when each pick empties its queue: one burst every two cycles while
+successive picks fall in different banks, and one every three cycles in one
+bank. No feature is added, and ports, registers, period, port budgets,
+outline, pins, pin order and the grade's locked limits and leakage targets
+are release 1.7's.
+
+The RTL is release 1.7's patched copy with ``eco/r18/rtl.patch`` on top,
+and the testbench release 1.7's with ``eco/r18/tb.patch``. Release 1.8 is
+a new layout at 0.937 ns in ``build/r18``, built by the stages of release
+1.7 with a settings file of its own (``flow/r18.tcl``).
+
+.. table:: What release 1.8 changes
+
+   ======================  ==============================  ==================================
+   Item                    Release 1.7                     Release 1.8
+   ======================  ==============================  ==================================
+   RTL                     ``eco/r17`` patches             ``eco/r18/rtl.patch`` on top
+   Testbench               ``eco/r17/tb.patch``            ``eco/r18/tb.patch`` on top
+   Layout                  new layout, spare groups,       new layout, spare groups,
+                           Vt stage                        Vt stage
+   Settings                ``flow/r17.tcl``                ``flow/r18.tcl``
+   Sign-off configuration  ``signoff/cfu_r17.toml``        ``signoff/cfu_r18.toml``
+   Build folder            ``build/r17``                   ``build/r18``
+   Views                   ``views/release-1.7``           ``views/release-1.8``
+   ======================  ==============================  ==================================
+
+20.2 RTL
+--------
+
+The two changes are listed below, with the section that states each rule.
+
+.. table:: RTL changes of release 1.8
+
+   ======  ===========================================================  =======
+   Unit    Change                                                       Section
+   ======  ===========================================================  =======
+   arb     An edit whose target has an entry whose link write has not   3.3
+           started, and does not start in the same cycle, replaces
+           that entry's link and takes no entry. Assertion
+           ``one_waiting_edit``: at most one such entry a queue
+   qstate  A link write starts only in a cycle without a pick start     2.2,
+           and not on the bank of the pick in cycle 1. A pick no        2.3
+           longer waits for a link write on its bank
+   ======  ===========================================================  =======
+
+Synthesis gives 38,965 cells by sign-off's count (release 1.7:
+38,913).
+
+20.3 Tests
+----------
+
+The testbench patch adds the phase ``arbitration_empty_rate`` to the
+``arbitration`` run, so the bench keeps its twelve runs. It rings 64
+urgent queues of 64 entries in number order with ``CTRL.FETCH_STOP`` set,
+so that the ring holds them in that order and each pick empties its queue,
+holds the R beats of the first 32 bursts back 3,000 cycles so that the
+tracker does not stall them, and requires every gap between the first 32
+AR handshakes to be exactly the rate of section 2.3, with the picks in
+ring order.
+
+.. table:: Tests of release 1.8's rule, Run 027
+
+   ==============================  =============  ======================================
+   Case                            Release 1.8    Release 1.7
+   ==============================  =============  ======================================
+   Queues 0 to 63, one entry a     every gap 2    2 2 3 2 2 2 4 2 4 3 4 2 4 3 4 ...,
+   burst, one command a queue                     3.065 cycles a burst over 32
+   Queues 0 to 63, four entries a  every gap 2    the same
+   burst, four commands a queue
+   Queues 322 to 574 in steps of   every gap 3    every gap 4
+   4, all in bank 2
+   ==============================  =============  ======================================
+
+Sign-off's ``faults`` check plants release 1.7's code again, one part at a
+time, by ``tests/faults/r18_link_first.patch`` (link writes ahead of picks
+in their bank) and ``tests/faults/r18_unmerged_edits.patch`` (an entry and
+a write for every edit), and requires the ``arbitration`` run to fail. The
+first fails on the spacing, the second on ``one_waiting_edit`` and the
+spacing. The three faults of release 1.7 are planted as well, and the
+random test passes seeds 1 to 80 (``make r18-seeds``). The state-loop
+model of CFU models, section 5, carries both rules.
+
+20.4 Layout
+-----------
+
+Release 1.8 is laid out by release 1.7's stages and settings (section
+19.4) with two settings of its own in ``flow/r18.tcl``. With release 1.7's
+settings alone the layout ended its ECO with ten ends reached from
+``axi_arready`` in fetch up to 10.3 ps short at SS (routed: -11.7 ps), and
+the repair found no more by sizing or buffering. The ends were the slot
+gates and their copies, and the slot flags, write pointer and free list,
+which capture the ready in its cycle with a clock about 15 ps ahead of the
+mean arrival from which its budget counts.
+
+- The slot flags, write pointer and free list of fetch (37 registers) are
+  clocked behind one ``BUFx4`` for the registers of each clock net, about
+  17 ps later at SS. They launch with over 110 ps of setup in hand and
+  kept over 36 ps of hold at FF before the change.
+- Each slot gate and copy is clocked behind a second ``BUFx4``. Its
+  registers launch the AR outputs with over 80 ps in hand.
+
+.. table:: Layout of release 1.8, flow's figures, Run 027
+
+   ==============  ===========  ===========  ===========  ===========
+   Stage           SS setup     SS hold      FF setup     FF hold
+   ==============  ===========  ===========  ===========  ===========
+   Tree            -15.4 ps     +24.8 ps     +97.4 ps     +12.0 ps
+   Global route    -5.9 ps      +21.3 ps     +99.7 ps     +7.1 ps
+   Routed          +13.1 ps     -15.1 ps     +119.6 ps    -15.2 ps
+   ECO             +10.3 ps     +26.6 ps     +117.7 ps    +10.5 ps
+   Spare stage     +8.4 ps      +26.6 ps     +117.5 ps    +9.8 ps
+   ==============  ===========  ===========  ===========  ===========
+
+20.5 Vt stage
+-------------
+
+Release 1.6's stage runs on release 1.8's spare-stage layout with release
+1.7's kept classes (section 19.5), and every pass and check counts the
+port budgets from the register that the start's constraints chose (section
+18.4). On sign-off's extraction the start has three ends under the 15 ps
+guard, all enables of fetch's gates reached from ``axi_arready`` (worst
++10.70 ps at ``u_fetch.u_issue_gate.u_gate_copy2``), and each keeps at
+least its start slack.
+
+.. table:: Passes of release 1.8's stage, Run 027
+
+   ===========  ===============  ==================  =========  =========  ==========
+   Pass         Cells swapped    Taken back          SS setup   FF hold    SS leakage
+   ===========  ===============  ==================  =========  =========  ==========
+   Start        .                .                   +10.70 ps  +8.78 ps   0.9775 mW
+   0 ports      48 to RVT        none                +10.70 ps  +8.78 ps   0.9770 mW
+   1 SLVT       7,549 to LVT     1,928 for setup     +10.70 ps  +8.78 ps   0.6575 mW
+   2 RVT        33,399 to RVT    7,546 for setup,    +10.90 ps  +11.09 ps  0.3371 mW
+                                 286 not tried
+   ===========  ===============  ==================  =========  =========  ==========
+
+Fillers then take their neighbours' flavour (173,815 fillers in 26,309
+runs). The final layout has three ends under 15 ps of setup at SS, each at
+or above its start.
+
+20.6 Results
+------------
+
+Run 027 signed off the final layout on the working build with 31 checks
+passed, antenna and levels not applicable, and ``record`` failing for want
+of the rows that a release run writes. The figures are below, beside
+release 1.7's.
+
+.. table:: Results of release 1.8, sign-off and own scripts, Run 027
+
+   ====================================  ======================  ======================
+   Figure                                Release 1.7             Release 1.8
+   ====================================  ======================  ======================
+   Setup, func, SS, TT, FF               +11.0, +83.4, +120.0    +9.7, +80.0, +118.1
+                                         ps                      ps
+   Hold, func, SS, TT, FF                +31.2, +18.5, +11.5 ps  +33.2, +20.0, +11.1 ps
+   Shift setup, SS                       +5.21 ns                +5.11 ns
+   Clock, mean arrival at SS             265.9 ps                269.5 ps
+   Clock, latest at SS and FF            322.0, 196.4 ps         343.2, 210.7 ps
+   Clock skew at SS and FF, macros in    51.0, 35.1 ps           72.3, 47.2 ps
+   Worst clock slew                      37.7 ps                 36.9 ps
+   Power, TT, workload                   63.16 mW                63.20 mW
+   Static drop, worst rail               1.68%                   1.68%
+   Leakage, standard cells, TT and SS    0.0416, 0.3336 mW       0.0423, 0.3375 mW
+   SLVT, LVT, RVT cells                  2,116, 9,887, 32,928    2,348, 10,104, 33,447
+   Cells synthesized, placed             38,913, 44,931          38,965, 45,899
+   Utilization, start and final          52.31%, 53.84%          52.37%, 54.01%
+   Hold buffers                          2,569                   3,219
+   Spare groups                          44                      47
+   Trunk wire on M6 and M7               97.99% of 1,766 um      98.02% of 1,867 um
+   Bench, cycles a command, idle issue   7.5385, 8               7.5385, 8
+   AR spacing, picks emptying queues     3.065 (first 32), 4     2.000, 3.000 in one
+                                         in one bank             bank
+   ====================================  ======================  ======================
+
+The five worst setup ends at SS are enables of fetch's gates and its read
+pointer, reached from ``axi_arready`` (+9.7 to +14.6 ps). The latest
+arrival and the skew rise with the delay given on purpose to fetch's
+registers and slot gates (section 20.4) and stay within their limits of
+350 and 80 ps. Padding (0 of 21,140 cells), the reserved tracks, DRC,
+LVS and the router's markers are clean, the final netlist is equivalent
+to the RTL with spare and tie cells left out, the scan chains shift (six
+of 1,148 flops, one of 1,142 and one of 90, none inverting), no control
+output is unknown after reset, and the hand-off SDC check reads no
+difference in either mode.
+
+20.7 Views
+----------
+
+The views of release 1.8 are written from its final layout by ``make
+r18-views`` and kept in ``views/release-1.8``, with the mask list against
+the Vt stage's start, the spare map and the checksums of the final DEF,
+GDS, netlist, SPEFs and SDCs, which ``make r18-check-release`` compares
+with a rebuild. The SPEFs are sign-off's extraction of the final layout.
+
+20.8 Not covered
+----------------
+
+The items of sections 10, 18.9 and 19.8 stand for release 1.8. Besides
+them:
+
+- The pick rate is measured at 32 tracker entries. A 16-entry build is
+  neither synthesized nor simulated (section 19.8).
+- Five ends reached from ``axi_arready`` keep +9.7 to +14.6 ps of setup at
+  SS on sign-off's choice of reference register, under the 15 ps that the
+  Vt stage keeps elsewhere (three of them under 15 ps on the start's
+  choice, section 20.5). They meet sign-off.
+- Edits on different queues each need a link write. Doorbells that insert
+  queues while picks run share the cycles between picks with those writes,
+  and when they come faster than those cycles allow, picks wait for the
+  edit table (section 2.3). No limit of the requirements covers that case.

@@ -92,3 +92,16 @@ release 1.6's RTL (CFU specification, section 19.3). ``eco/r17/check.patch``
 adds the assertion ``answer_held`` to ``cfu_apb``, and ``eco/r17/tb.patch``
 the tests. The patched copy passes its bench, coverage and mutants in CI
 and in sign-off (Run 025, Run 026).
+
+Release 1.8
+===========
+
+Release 1.8 changes the RTL by a patch on release 1.7's patched copy
+(``eco/r18/rtl.patch``), for one failing rule of the requirements: one
+burst every two cycles while successive picks fall in different banks,
+which release 1.7 missed when each pick empties its queue (3.25 cycles a
+burst). The arbiter merges an edit into the waiting entry of its queue,
+and queue state starts a link write only between picks. The reason is a
+test that fails on release 1.7's RTL (CFU specification, section 20.3),
+and ``eco/r18/tb.patch`` adds it. The patched copy passes its bench,
+coverage and mutants in CI and in sign-off (Run 027).
