@@ -95,6 +95,22 @@ cfu_r17,setup_slack_ns,0.011029
 cfu_r17,synth_cells,38913
 cfu_r17,timed_endpoints,35936
 cfu_r17,wire_length_um,494037
+cfu_r18,bench_cycles_per_command,7.5385
+cfu_r18,bench_idle_issue_cycles,8
+cfu_r18,bench_reissue_gap_cycles,4
+cfu_r18,cell_area_um2,6681.58
+cfu_r18,core_area_um2,35777.6
+cfu_r18,die_area_um2,36279.7
+cfu_r18,excepted_endpoints,336
+cfu_r18,exceptions,14
+cfu_r18,hold_slack_ns,0.011072
+cfu_r18,max_delays_ns,10.937
+cfu_r18,period_ns,0.937
+cfu_r18,power_mw,63.1996
+cfu_r18,setup_slack_ns,0.009692
+cfu_r18,synth_cells,38965
+cfu_r18,timed_endpoints,35936
+cfu_r18,wire_length_um,480113
 cfu_spare,bench_cycles_per_command,7.5397
 cfu_spare,bench_idle_issue_cycles,8
 cfu_spare,bench_reissue_gap_cycles,8
