@@ -9,7 +9,7 @@ CFU release notes
 The command fetch unit is the NVMe submission-queue front end of one PCIe
 port of an enterprise SSD controller, built as one flat ASAP7 block with
 nine ``fakeram_256x128`` macros (CFU specification, section 1). It has been
-handed over in the eight releases below. Each was signed off on a clean
+handed over in the nine releases below. Each was signed off on a clean
 clone in a release run of its own, which the run records keep.
 
 .. table:: Releases
@@ -17,6 +17,9 @@ clone in a release run of its own, which the run records keep.
    =======  ==================  ==========  =========================================  ============================  =======
    Release  Commit              Core clock  Content                                    Sign-off configuration        Run
    =======  ==================  ==========  =========================================  ============================  =======
+   1.8      ``128825d``         0.937 ns    Release 1.7's function with its pick rate  ``signoff/cfu_r18.toml``      Run 028
+                                            over emptied queues mended, in a new
+                                            layout
    1.7      ``be2625b``         0.937 ns    Release 1.6's function with three RTL      ``signoff/cfu_r17.toml``      Run 026
                                             faults mended, in a new layout
    1.6      ``41dbb54``         0.937 ns    Release 1.5's layout with its cells moved  ``signoff/cfu_leakage.toml``  Run 024
@@ -44,14 +47,112 @@ copy unchanged, with a testbench patch of its own (``eco/g1066/``) that
 sets the run allowances as time. Release 1.6 builds no RTL of its own. It
 changes cell masters in release 1.5's layout. Release 1.7's change is a
 third patch on release 1.4's patched copy (``eco/r17/``), with an
-assertion patch and a testbench patch of its own. Releases 1.0 to 1.6 are
-rebuilt and signed off by ``make signoff`` at commit ``41dbb54``. Their
-targets stay in the tree, outside ``make signoff`` and CI.
+assertion patch and a testbench patch of its own, and release 1.8's a
+fourth (``eco/r18/``), with a testbench patch of its own. Releases 1.0 to
+1.6 are rebuilt and signed off by ``make signoff`` at commit ``41dbb54``,
+and release 1.7 at commit ``be2625b``. Their targets stay in the tree,
+outside ``make signoff`` and CI.
 
-1 Release 1.7
+1 Release 1.8
 =============
 
 1.1 Change
+----------
+
+Release 1.8 mends one fault of release 1.7's RTL and lays the result out
+anew at 0.937 ns. Ports, registers, period, port budgets, outline, pins and
+pin order are release 1.7's, so it replaces any earlier release in the
+chip floorplan. The rule is given in CFU specification, sections 2.2, 2.3
+and 3.3, and the release in section 20.
+
+.. table:: Fault mended in release 1.8
+
+   ==============================  ======================================  ======================================
+   Fault in release 1.7            Release 1.8                             Test
+   ==============================  ======================================  ======================================
+   Picks that each empty their     One burst every two cycles over banks   ``arbitration``: every gap 2 over 64
+   queue issued one burst every    and every three in one bank: edits to   queues with bursts of 1 and of 4,
+   3.25 cycles over banks and      one queue share an entry of the edit    every gap 3 in one bank (release
+   every 4 in one bank             table, and link writes take the cycles  1.7: 2 2 3 2 2 2 4 2 4 3 4 ... and 4)
+                                   between picks
+   ==============================  ======================================  ======================================
+
+The RTL is release 1.7's patched copy with ``eco/r18/rtl.patch`` on top,
+and the testbench release 1.7's with ``eco/r18/tb.patch``. Sign-off's
+``faults`` check puts release 1.7's link priority and its unmerged table
+back, one at a time, by the patches in ``tests/faults``, and requires the
+``arbitration`` run to fail, as it does for the three faults of release
+1.7.
+
+The layout is built by release 1.7's stages and settings in ``build/r18``,
+and by release 1.6's Vt stage, whose passes and checks now count the port
+budgets from the register that its start's constraints chose. Two settings
+are release 1.8's own (``flow/r18.tcl``): fetch's slot flags, write
+pointer and free list are clocked behind a buffer for each clock net, and
+each slot gate behind a second buffer. Release 1.8 is signed off with
+``signoff/cfu_r18.toml`` and its views are in ``views/release-1.8/``.
+
+1.2 Sign-off
+------------
+
+Release 1.8's working build (Run 027) was signed off with
+``signoff/cfu_r18.toml``: 31 checks passed, antenna and levels not
+applicable, and ``record`` failed for want of the rows that the release
+run writes. ``frozen`` keeps release 1.0's pins, pin order and outline,
+``faults`` catches each of the five faults by its run, ``gatesim`` runs
+the bench, with the new test, on the netlists, and every own script passed
+on the final layout.
+
+Release 1.8 is commit ``128825d``. In Run 028, ``make signoff`` on a clean
+clone of ``d04a7e2`` rebuilt it from synthesis and gave SIGNOFF PASS with
+31 checks passed (antenna, levels and record not applicable, the record
+written), with every figure equal to the working build's, and every own
+script passed, the release checksums included. ``128825d`` adds the
+recorded rows. ``signoff run
+--release`` was not run for release 1.8.
+
+1.3 Closed in this release
+--------------------------
+
+- Pick rate when each pick empties its queue: every AR gap 2 cycles over
+  64 queues in successive banks, with bursts of 1 and of 4, and every gap
+  3 in one bank (release 1.7: 3.065 cycles a burst over the first 32, and
+  4).
+- Setup +9.7, +80.0 and +118.1 ps at SS, TT and FF, hold +33.2, +20.0 and
+  +11.1 ps, shift setup +5.11 ns at SS.
+- Leakage of the standard cells 0.0423 mW at TT and 0.3375 mW at SS,
+  within the targets of 0.097 and 0.70 mW; SLVT 2,348 cells (5.12%).
+- Clock: mean arrival 269.5 ps at SS, latest 343.2 ps at SS and 210.7 ps
+  at FF, skew 72.3 and 47.2 ps, worst clock slew 36.9 ps.
+- Power 63.20 mW at TT on the workload, static drop 1.68% on the worst
+  rail.
+- Bench 7.5385 cycles a command, 8 cycles from an idle doorbell to
+  ARVALID, coverage 99.7% of lines and 98.3% of branches, mutants 29 of 30
+  and 19 of 20.
+
+1.4 Open
+--------
+
+- The pick rate is measured with 32 tracker entries only; a 16-entry build
+  is neither synthesized nor simulated.
+- Doorbells that insert queues while picks run each add a link write, and
+  when they come faster than the cycles between picks allow, picks wait
+  for the edit table (CFU specification, section 2.3).
+- Five ends in fetch reached from ``axi_arready`` keep +9.7 to +14.6 ps of
+  setup at SS at sign-off, under the 15 ps that the Vt stage keeps
+  elsewhere; each keeps at least its slack before the stage.
+- The latest clock arrival (343.2 ps at SS) and the skew (72.3 ps) stand
+  near their limits of 350 and 80 ps, because fetch's late-ready registers
+  and slot gates are clocked later on purpose.
+- The scan chains are cut from release 1.8's own tree; the chip's test
+  program must take its chain table (integration notes, section 16.2).
+- The open items of release 1.7 stand, but for its setup from
+  ``axi_arready``, its chain table and its pick rate.
+
+2 Release 1.7
+=============
+
+2.1 Change
 ----------
 
 Release 1.7 mends three faults of release 1.6's RTL and lays the result
@@ -92,7 +193,7 @@ are clocked behind a buffer each as SLVT gates, and the ECO's hold repair
 keeps 20 ps of setup on the paths it pads. Release 1.7 is signed off with
 ``signoff/cfu_r17.toml`` and its views are in ``views/release-1.7/``.
 
-1.2 Sign-off
+2.2 Sign-off
 ------------
 
 Release 1.7's working build (Run 025) was signed off with
@@ -111,7 +212,7 @@ the equivalence check's merge fix (``9314ef3``) before its own scripts,
 which all passed; ``be2625b`` adds the recorded rows. ``signoff run
 --release`` was not run for release 1.7.
 
-1.3 Closed in this release
+2.3 Closed in this release
 --------------------------
 
 - Burst rate over banks: 2.000 cycles a burst (release 1.6: 2.498), 3.000
@@ -135,7 +236,7 @@ which all passed; ``be2625b`` adds the recorded rows. ``signoff run
   ARVALID, coverage 99.7% of lines and 98.2% of branches, mutants 29 of 30
   and 19 of 20.
 
-1.4 Open
+2.4 Open
 --------
 
 - The bench runs the design with 32 tracker entries only; a 16-entry build
@@ -152,10 +253,10 @@ which all passed; ``be2625b`` adds the recorded rows. ``signoff run
   must take this table.
 - The open items of release 1.6 stand.
 
-2 Release 1.6
+3 Release 1.6
 =============
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.6 recovers the leakage of the 1066 MHz grade on release 1.5's
@@ -184,7 +285,7 @@ the mask list and the checksums of the final DEF, GDS, netlist, both SPEFs
 and both SDCs, which ``make leakage-check-release`` compares with a
 rebuild). Its SPEFs are sign-off's extraction of the final layout.
 
-2.2 Sign-off
+3.2 Sign-off
 ------------
 
 Release 1.6 is commit ``41dbb54``. In Run 024, ``make signoff`` on a
@@ -211,7 +312,7 @@ slack check passed 36 of 36 on each pass of the stage. Every own script
 passed on the final layout, and CI passed its 22 steps in 918 s on a clean
 clone of ``e60f3f5``.
 
-2.3 Closed in this release
+3.3 Closed in this release
 --------------------------
 
 - Leakage of the standard cells: 0.0310 mW at TT and 0.2672 mW at SS,
@@ -238,7 +339,7 @@ clone of ``e60f3f5``.
 - The views take sign-off's extraction, on which the hand-off SDC check
   reads +15.8 ps of setup and +11.1 ps of hold.
 
-2.4 Open
+3.4 Open
 --------
 
 - The kit gives SS only at 100 C, so no slow cold corner was timed, and
@@ -250,10 +351,10 @@ clone of ``e60f3f5``.
   than sign-off's, and the views of the earlier releases still take it.
 - The open items of release 1.5 stand, but its leakage.
 
-3 Release 1.5
+4 Release 1.5
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.5 is commit ``6fdfb4b``. It is the 1066 MHz speed grade of
@@ -280,7 +381,7 @@ with ``signoff/cfu_g1066.toml``. Its views are in ``views/release-1.5/``
 checksums of the final DEF, GDS, netlist, both SPEFs and both SDCs, which
 ``make g1066-check-release`` compares with a rebuild).
 
-3.2 Sign-off
+4.2 Sign-off
 ------------
 
 Release 1.5 is signed off (Run 022: release 1.5, in the run records). On a
@@ -296,7 +397,7 @@ through buffers (``009701a``, ``ca35884``), and on the release run's layout
 from a clone of ``6fdfb4b`` it gives EQUIVALENT. ``signoff run
 signoff/cfu_g1066.toml --release`` on ``6fdfb4b`` gives SIGNOFF PASS with 31 checks passed and nothing open (16 minutes). Its first start, beside the release run's three last sign-offs, was killed by the kernel for memory, and it ran again alone.
 
-3.3 Closed in this release
+4.3 Closed in this release
 --------------------------
 
 - Setup at 0.937 ns: +24.4 ps at SS, +91.5 ps at TT and +127.3 ps at FF,
@@ -319,7 +420,7 @@ signoff/cfu_g1066.toml --release`` on ``6fdfb4b`` gives SIGNOFF PASS with 31 che
 - CI adds the grade's lock, design, bench and seeds, and its flow through
   placement with the floorplan check and the early sign-off run.
 
-3.4 Open
+4.4 Open
 --------
 
 - Leakage of the standard cells is 2.2 times release 1.4's at TT, for 22.5%
@@ -332,10 +433,10 @@ signoff/cfu_g1066.toml --release`` on ``6fdfb4b`` gives SIGNOFF PASS with 31 che
 - The open items of release 1.4 stand, but the bench banner and the random
   test's allowance, which release 1.5's bench patch mends for the grade.
 
-4 Release 1.4
+5 Release 1.4
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.4 is commit ``825b133``. It adds ``CTRL`` bit 1, ``WZ_REJECT``,
@@ -369,7 +470,7 @@ and FF and one SDC per mode), with four further files:
 - The checksums of the final DEF, GDS, netlist, both SPEFs and both SDCs,
   which ``make wzr-check-release`` compares with a rebuild.
 
-4.2 Sign-off
+5.2 Sign-off
 ------------
 
 Release 1.4 is signed off (Run 020: release 1.4, in the run records). On a
@@ -386,7 +487,7 @@ same clone, moved to ``825b133``, whose changes are documents and the record
 of the figures, then gives SIGNOFF PASS with 31 checks passed and nothing
 open (16 minutes).
 
-4.3 Closed in this release
+5.3 Closed in this release
 --------------------------
 
 - ``CTRL.WZ_REJECT`` in the RTL (``eco/wzr/rtl.patch``) and in the
@@ -412,7 +513,7 @@ open (16 minutes).
 - CI adds the bench, coverage and mutants of release 1.4's patched copy
   and the lock check of ``signoff/cfu_wzr.toml``.
 
-4.4 Open
+5.4 Open
 --------
 
 - The bench allows twelve runs, so ``+test=wz_reject +seed=2`` takes the
@@ -424,10 +525,10 @@ open (16 minutes).
 - The open items of release 1.3 stand, apart from the spare flop that
   release 1.4 now chains.
 
-5 Release 1.3
+6 Release 1.3
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.3 is commit ``c678760``. It is release 1.2's routed
@@ -454,7 +555,7 @@ mode), with two further files:
 - The checksums of the final DEF, GDS, netlist, both SPEFs and both SDCs,
   which ``make spare-check-release`` compares with a rebuild.
 
-5.2 Sign-off
+6.2 Sign-off
 ------------
 
 Release 1.3 is signed off (Run 018: release 1.3, in the run records). On a
@@ -467,7 +568,7 @@ checksums. ``signoff run signoff/cfu_spare.toml --release`` on the same
 clone, moved to ``c678760``, whose changes are documents and the record of the
 figures, then gives SIGNOFF PASS with 31 checks passed and nothing open (16 minutes).
 
-5.3 Closed in this release
+6.3 Closed in this release
 --------------------------
 
 - The spare plan. Release 1.2's core is divided into 20 um tiles, and every
@@ -497,7 +598,7 @@ figures, then gives SIGNOFF PASS with 31 checks passed and nothing open (16 minu
   ``make spare-map``.
 - CI adds the lock check of ``signoff/cfu_spare.toml``.
 
-5.4 Open
+6.4 Open
 --------
 
 - Seven of the 43 groups, in the northeast, join leaves 30 to 75 um away,
@@ -509,10 +610,10 @@ figures, then gives SIGNOFF PASS with 31 checks passed and nothing open (16 minu
 - The bench's banner, the SRAM estimates and the other open items of
   release 1.2 stand.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.2 is commit ``d4c60e0``. It is the 933 MHz speed grade of release
@@ -547,7 +648,7 @@ check the microarchitecture, and release 1.2 gives 7.5397 at 1.07 ns
 per command, about 106 million commands per second, as release 1.1 does
 (CFU specification, section 14.3).
 
-6.2 Sign-off
+7.2 Sign-off
 ------------
 
 Release 1.2 is signed off (Run 016: release 1.2, in the run records). On a
@@ -573,7 +674,7 @@ own script passed on all three layouts.
 with 31 passed and nothing open. The committed SDCs and checksums of
 release 1.2 (``79bd3dc``) were then checked against the same build.
 
-6.3 Closed in this release
+7.3 Closed in this release
 --------------------------
 
 - The library set, the cell LEF list and the constraint files are flow and
@@ -601,7 +702,7 @@ release 1.2 (``79bd3dc``) were then checked against the same build.
 - CI adds the grade's lock check, its flow through placement, its floorplan
   check and its early sign-off check.
 
-6.4 Open
+7.4 Open
 --------
 
 The bench's banner prints ``core period 1.250 ns`` in the grade's runs,
@@ -613,10 +714,10 @@ it held the time it was written. Its content was held by the final DEF's
 checksum and sign-off's checks of the GDS against the database, and the
 checksum was added in release 1.3 (section 4.3).
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.1 is commit ``1fd650d``. It adds write protection of namespaces.
@@ -631,7 +732,7 @@ The change went into release 1.0's routed layout as ECO ``nswp``. Release
 are patches under ``eco/nswp/`` that make applies to a copy, and the ECO is
 a scripted stage (``flow/nswp_eco.tcl``) on release 1.0's final database.
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 Release 1.1 is signed off (Run 012: release 1.1, in the run records). On a
@@ -642,7 +743,7 @@ release 1.1 (SIGNOFF PASS, 30 passed, ``signoff/cfu_nswp.toml``), and every
 own script passed on both layouts. ``signoff run signoff/cfu_nswp.toml
 --release`` then gives SIGNOFF PASS with nothing open.
 
-7.3 ECO size
+8.3 ECO size
 ------------
 
 The size of the ECO, from sign-off's ``frozen`` check against release
@@ -660,7 +761,7 @@ The size of the ECO, from sign-off's ``frozen`` check against release
    Nets rerouted     at most 100  31
    ================  ===========  ======================================
 
-7.4 Closed in this release
+8.4 Closed in this release
 --------------------------
 
 - The patch was found by comparing the patched and released synthesized
@@ -685,17 +786,17 @@ The size of the ECO, from sign-off's ``frozen`` check against release
   abstract's pins equal release 1.0's, and all reserved M6 and M7 tracks
   are free.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
-8.1 Content
+9.1 Content
 -----------
 
 Release 1.0 is commit ``994a302``, the block at 800 MHz with all three
 manufacturability rules in force. Its RTL is the frozen RTL of commit
 ``7d4a025``.
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 Release 1.0 is signed off (Run 010: release 1.0, in the run records). On a
@@ -705,7 +806,7 @@ FF, and every own script passes on the same layout. ``signoff run
 signoff/cfu.toml --release`` then gives SIGNOFF PASS with nothing open
 (30 passed). The layout equals that of Run 009 byte for byte.
 
-8.3 Closed in this release
+9.3 Closed in this release
 --------------------------
 
 - The outline is frozen at 233.28 x 155.52 um in the floorplan and held by
