@@ -109,7 +109,8 @@ clone of ``d04a7e2`` rebuilt it from synthesis and gave SIGNOFF PASS with
 written), with every figure equal to the working build's, and every own
 script passed, the release checksums included. ``128825d`` adds the
 recorded rows. ``signoff run
---release`` was not run for release 1.8.
+--release`` on the release build, with those rows, then gave SIGNOFF PASS
+with 32 checks passed, ``record`` comparing 18 items.
 
 1.3 Closed in this release
 --------------------------

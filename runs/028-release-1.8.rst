@@ -37,4 +37,12 @@ synthesized cells). The recorded rows are committed in
 ``runs/signoff.csv`` (commit ``128825d``). CI passed its 13 steps in 960 s
 on a clean clone of ``d645229``.
 
-``signoff run signoff/cfu_r18.toml --release`` was not run.
+``signoff run signoff/cfu_r18.toml --release --out build/r18/release-check
+-j 4`` then ran on the release build, with the recorded rows in the
+clone's ``runs/signoff.csv``, from 23:29 to 00:23, beside CI::
+
+    PASS  faults       5 of 5 items passed, 600 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cfu_r18: 32 passed; not applicable: antenna, levels
+
+CI passed its 13 steps again in 1,236 s on a clean clone of ``70329b2``.

@@ -26,4 +26,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 025,2026-12-26,2208324,release 1.7: mended RTL laid out anew with fetch's gates behind a buffer each and the Vt stage; working-build sign-off (31 passed; record not yet written),0.011,0.000,0.011,0,0,19263,44931
 026,2026-12-26,be2625b,release 1.7: make signoff on a clean clone (SIGNOFF PASS; own scripts pass; --release not run),0.011,0.000,0.011,0,0,19263,44931
 027,2026-12-26,d645229,release 1.8: pick rate mended; new layout with fetch's late-ready registers and slot gates clocked later and the Vt stage on the start's reference register; working-build sign-off (31 passed; record not yet written),0.010,0.000,0.011,0,0,19322,45899
-028,2026-12-26,128825d,release 1.8: make signoff on a clean clone (SIGNOFF PASS; own scripts pass; figures equal the working build's),0.010,0.000,0.011,0,0,19322,45899
+028,2026-12-26,128825d,release 1.8: make signoff on a clean clone (SIGNOFF PASS; own scripts pass; figures equal the working build's) and --release on it (PASS),0.010,0.000,0.011,0,0,19322,45899

@@ -42,7 +42,7 @@ fetch's slot flags, write pointer, free list and slot gates clocked about
 17 ps later behind buffers of their own. On the working build (Run 027)
 sign-off gives setup +9.7 ps at SS, hold +33.2 ps at SS and +11.1 ps at
 FF, and the standard cells leak 0.042 mW at TT and 0.338 mW at SS, within
-the targets of 0.097 and 0.70 mW. Release 1.8 is commit `128825d` and is signed off (Run 028: release 1.8): `make signoff` on a clean clone of `d04a7e2` rebuilt it from synthesis and gave SIGNOFF PASS with 31 checks passed and the working build's figures to the last digit, and every own script passed (110 minutes). `signoff run --release` was not run for release 1.8.
+the targets of 0.097 and 0.70 mW. Release 1.8 is commit `128825d` and is signed off (Run 028: release 1.8): `make signoff` on a clean clone of `d04a7e2` rebuilt it from synthesis and gave SIGNOFF PASS with 31 checks passed and the working build's figures to the last digit, and every own script passed (110 minutes). `signoff run signoff/cfu_r18.toml --release` on that release build, with the recorded rows, then gave SIGNOFF PASS with 32 checks passed, `record` comparing 18 items.
 
 Release 1.7 is signed off at commit `be2625b` (Run 026), where `make
 signoff` rebuilt it from synthesis and gave SIGNOFF PASS; its layout is
@@ -124,7 +124,7 @@ check of its placed netlist and `signoff run --early` on its placed DEF,
 release 1.0's flow from synthesis through placement (`make synth place`),
 the floorplan and scan check, the bad inputs that each of the flow's
 checks must catch, the equivalence check of the placed netlist against the
-RTL, and `signoff run --early` on the placed DEF. It passed all 13 steps in 960 s on a clean clone of commit `d645229`.
+RTL, and `signoff run --early` on the placed DEF. It passed all 13 steps in 960 s on a clean clone of commit `d645229` and in 1,236 s on `70329b2`, beside a sign-off run.
 
 Other targets:
 
@@ -185,7 +185,7 @@ flat level, so flat timing across a hierarchy does not apply.
 | Spare flops in scan | 85 of 86 outside the chains | a spare flop that takes a register's place must be stitched into a chain by the change that uses it, as release 1.4's is (integration notes, sections 7 and 11) |
 | Goal on nets rerouted | counts crossings on M1, V1 and M2 | wires on M3 and above cannot touch an M1 pin; 174 nets were rerouted against a goal of 710 in release 1.3 (run 018) and 23 against 50 in release 1.4 (run 020) |
 | Hot gcells of release 1.2 | from its global route rerun in the plan step | the route stage does not save its congestion map |
-| `--release` | run for `signoff/cfu_wzr.toml` (run 020), `signoff/cfu_g1066.toml` (run 022) and `signoff/cfu_leakage.toml` (run 024) only, not for `signoff/cfu_r17.toml` or `signoff/cfu_r18.toml` | releases 1.0 to 1.3 passed their full sign-offs in the same `make signoff`, and release 1.3's `--release` passed in run 018; release 1.7 passed its full sign-off in run 026, and a `--release` run on the working build was stopped unfinished for time; release 1.8 passed its full sign-off in run 028 |
+| `--release` | run for `signoff/cfu_wzr.toml` (run 020), `signoff/cfu_g1066.toml` (run 022) and `signoff/cfu_leakage.toml` (run 024) and `signoff/cfu_r18.toml` (run 028) only, not for `signoff/cfu_r17.toml` | releases 1.0 to 1.3 passed their full sign-offs in the same `make signoff`, and release 1.3's `--release` passed in run 018; release 1.7 passed its full sign-off in run 026, and a `--release` run on the working build was stopped unfinished for time; release 1.8's passed in run 028 |
 | Second random seed on release 1.4's bench | replaced by `+test=wz_reject +seed=2` | sign-off allows twelve bench runs; the bit-clear random run is seed 1, and seed 2's random part runs with the bit toggled |
 | Random test's watchdog at 1.07 ns (releases 1.2 to 1.4) | ends seeds 15 and 67 of 1 to 80 | the allowance ends them, not the design: with only the watchdog raised they complete with every check passing in 44,419 and 44,326 cycles of 40,000 (run 021); the seeds are not in the bench list, and the locked benches stay as released. Release 1.5's bench sets allowances as time and passes all 80 seeds at 0.937 ns |
 | New paths in shift mode | paths that start behind a clock gate untimed in the project's timer | the timer passes no edge through a gate whose test enable is held at 1; sign-off's shift timing covers them (run 019) |
