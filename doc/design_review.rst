@@ -871,8 +871,9 @@ release run.
      - Rotating choice from the entry chosen last for all three (section
        4.2).
      - Every run: at most 41 commands of other queues leave while one is
-       free to go; ``config`` adds a load of 64 queues and a delete under
-       it. Fault ``fixed_priority`` fails ``config`` at 52.
+       free to go, counted from the events that section 19.3 gives;
+       ``config`` adds a load of 64 queues and a delete under it. Fault
+       ``fixed_priority`` fails ``config`` at 52.
    * - M3
      - A core reset cleared the APB answer in the cycle that dropped the
        acknowledge, while the APB side could be sampling it, so an access

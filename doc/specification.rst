@@ -453,7 +453,9 @@ read error holds them back until it is released. Between queues the order is
 free.
 
 Several entries can hold a command that is free to go, whose beats are in
-and whose older commands of its queue have all been handed on. The next
+and whose older commands of its queue have all been handed on. A beat taken
+on R is written to staging in the next cycle in which ``axi_rready`` is
+high, and counts as in from then. The next
 staged read takes the lowest such entry above the entry of the last staged
 read, and the lowest one when none is above. A read dropped on a stalled
 parse (below) is started again first. Fetch allocates the lowest free
@@ -476,7 +478,11 @@ wait for staging reads. Every beat is written to staging as well, and a
 command whose second beat finds the command register full is read from
 staging later. A read of a staged
 command wins over R beats, and ``axi_rready`` is low in those cycles, so
-parse still takes one command every two cycles.
+parse still takes one command every two cycles. Staged reads that start
+every second cycle keep ``axi_rready`` low throughout, so a beat taken just
+before such a run waits in the R port register until the run ends. The wait
+is bounded: while the beat waits no other beat enters staging, so the
+staged commands that are free to go run out.
 
 A staged read uses both macros in its first two cycles and lands in the
 command register in its third. It starts only while at most one command
@@ -3360,13 +3366,31 @@ its subject, so that the bench keeps its twelve runs. Each fails on release
                            ``answer_held`` in every run
    ======================  ================================  ==================================  ==================================
 
-The limit of 41 is the bound of section 4.2 seen at the sub-request port:
-31 staged reads of other entries, 8 commands already past the choice (two
-staged reads in flight, a bypass holding its first beat, the command
-register, parse's two stages, split and the port register) and 2 reads
-that can start while the command's last beat enters staging. The delete
+The limit of 41 is the bound of section 4.2 seen at the sub-request port,
+counted from the cycle in which the command becomes free to go. Where its
+last beat is the later event, that is the cycle in which the beat is
+written to staging. From that cycle at most 31 commands of other entries
+start staged reads before the command's own (section 4.2), and at most 7
+commands of other queues are already past the choice: one staged read in
+flight (``axi_rready`` is high in that cycle, so no read started in the two
+cycles before), a bypass holding its first beat, the command register,
+parse's two stages, split and the port register. No bypass starts later,
+because a bypass starts only in a cycle in which no staged read starts,
+and while the command waits a staged read starts in every cycle that could
+start a bypass. That makes 38, and the limit keeps 3 in hand. The delete
 of ``config`` stayed pending 1,279 cycles while 119 commands of other
 queues left, against a limit of 239 for its 4 staged commands.
+
+The check counts from the later of two events at the ports: the handshake
+of the command's last beat on R, and the departure of its queue's previous
+command on the sub-request port. Neither is the cycle of the bound. A beat
+can wait in the R port register behind a run of staged reads (section
+4.2), and the commands that leave meanwhile count against the check's
+limit but not against the bound, so a run could fail the check while the
+design meets section 4.2. No run has: at most 36 in release 1.7 (Run 025)
+and 35 in release 1.8 (``config``, Run 027). The previous command departs
+after it is handed on, so where its departure is the later event the check
+leaves out the commands that leave between the two.
 
 Sign-off's ``faults`` check plants each fault again, by a patch in
 ``tests/faults`` that puts release 1.6's code back into the patched copy,

@@ -67,10 +67,13 @@ minutes, and a doorbell now arrives only for a valid queue. It passes with
 4,393,843 states in 244 s, and its new fault 6, a merge into a started
 write, is caught.
 
-The bench passes its twelve runs, and seeds 1 to 80 of the random test,
-on release 1.8. Coverage 99.7% of lines and 98.3% of branches, mutants 29
-of 30 and 19 of 20, the survivors 25 (fetch's idle flag) and 95 (an age
-row), as before.
+The bench passes its twelve runs, and seeds 1 to 80 of the random test, on
+release 1.8. In the clean bench of sign-off's ``faults`` check, its
+release-order check finds at most 35 commands of other queues ahead of a
+free one (``config``), 22 (``wz_reject``) and 17 (``random``), against a
+limit of 41 (CFU specification, section 19.3). Coverage 99.7% of lines and
+98.3% of branches, mutants 29 of 30 and 19 of 20, the survivors 25
+(fetch's idle flag) and 95 (an age row), as before.
 
 2 Layout
 ========

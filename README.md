@@ -198,6 +198,7 @@ flat level, so flat timing across a hierarchy does not apply.
 | Scan chains of release 1.5 | six of 1,147, one of 1,141 and one of 90 flops; the `core_clk` chains invert | cut from the grade's own tree; the chip's test program must take release 1.5's chain table (integration notes, section 13.3) |
 | Releases 1.0 to 1.7 at later commits | not rebuilt | `make signoff` rebuilds release 1.8 alone; releases 1.0 to 1.6 were rebuilt and signed off at commit `41dbb54` (run 024) and release 1.7 at `be2625b` (run 026), and their targets stay in the tree unrun since. Release 1.8 changed the Vt stage's scripts and the port budget helper, so a rebuild of release 1.6 or 1.7 at a later commit need not give its checksums |
 | Tracker depth 16 | not built or simulated | a sign-off bench does not override parameters; the rotating choice of release 1.7 and the pick rate of release 1.8 are measured at 32 entries only (CFU specification, sections 19.8 and 20.8) |
+| Release-order check of releases 1.7 and 1.8 | counts from the RLAST handshake on R; at most 35 of 41 in release 1.8 (`config`, run 027) | the bound of section 4.2 counts from the write to staging, which a beat waiting in the R port register behind staged reads reaches later, so a run could fail the check while the design meets the bound; where a command waits for its queue's previous one, the check counts from that command's departure, not its hand-on, and leaves out what leaves between. The bench's comment takes the limit's last 2 for reads during the beat's passage; counted from the write they are in hand (CFU specification, section 19.3) |
 | `answer_held` | in the RTL, simulation only | sign-off's bench may not reach inside the design, so the assertion of the APB answer stands in the APB slave; gate-level runs do not carry it |
 | Setup of release 1.8 from `axi_arready` | +9.7 to +14.6 ps at SS on five ends in fetch (sign-off), three of them under 15 ps on the Vt stage's own reference | under the 15 ps that the Vt stage keeps elsewhere; each keeps at least its slack before the stage (CFU specification, section 20.5) |
 | Slew of long nets in the layout tool's timer | 71 ps where sign-off reads 323 ps (scan enable of 34 pins) | release 1.7's Vt stage keeps the drivers of nets with 16 loads or more; other stages repair slew by the layout tool's timer, and sign-off's `electrical` check judges the result |
